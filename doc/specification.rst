@@ -1,0 +1,242 @@
+.. ============================================================================
+.. specification.rst -- Cleome-MVR block specification and plan
+.. ============================================================================
+
+=======================================
+Cleome-MVR block specification
+=======================================
+
+1 Design
+========
+
+Cleome-MVR is the AMVP/TMVP candidate refiner of a four-channel 1080i HEVC
+broadcast encoder. One instance serves two field-coded channels and alternates
+between them region by region, so one channel waits for its left neighbour's
+mode decision while the other searches. For each 16x16 region and each of its
+reference fields the block builds the two-entry predictor list, searches a 16 by
+8 whole-sample range around each rounded predictor with one SAD engine per
+predictor, adds the rate term and returns the cheapest vector.
+
+The block is one flat level, ``cleome_mvr``, in ASAP7 at 1.0 GHz, with 13 SRAM
+macros. Everything visible at its ports and registers is specified in the
+Cleome-MVR interface specification. The unit boundaries are given in the
+Cleome-MVR unit boundaries document.
+
+2 Sizing
+========
+
+The sizing parameter is ``POSITIONS_PER_CYCLE`` (P) in ``mvr_pkg``, the search
+positions that each engine evaluates in a cycle. The 16 horizontal positions are
+searched in groups of P, so only 4 and 8 are legal. A search of one region and
+reference field takes 2048 / P cycles.
+
+The load follows from the field size. A 1920x544 field holds 120 x 34 = 4,080
+regions, so two channels at 60 fields per second with six reference fields each
+need 2,937,600 searches per second. The figures for both legal values are given
+in the following table.
+
+====  ==================  ====================  ===========================
+P     Cycles per search   Load, six references  Reference fields at 75% load
+====  ==================  ====================  ===========================
+8     256                 75.2%                 6
+4     512                 150.4%                3
+====  ==================  ====================  ===========================
+
+P = 8 is the value built. The cell counts of the first synthesis are recorded in
+the run table, and P is the legal value whose count comes nearest 50,000
+instances.
+
+3 Search pipeline
+=================
+
+Each engine reads one 32-pixel window row from its four banks and both engines
+share one source row read each cycle. The order is vertical offset (8), then
+horizontal group (2), then source row (16). Positions x to x + 7 need pixels x
+to x + 22, which are words 0 to 2 or 1 to 3, so the engine only selects words.
+Every 16 cycles each engine delivers eight SADs and the rate unit merges the
+sixteen. The rates depend only on the position and the two predictors, so they
+are computed serially during the 16 accumulation cycles.
+
+The pipeline from the cycle of the last source-row read (t0) is given in the
+following table.
+
+=====  =================================================================
+Cycle  Stage
+=====  =================================================================
+t0     Bank and source read, ``result_due``
+t1     Macro outputs registered in each engine
+t2     Word select and 128 absolute differences
+t3     Row adder tree, first half
+t4     Row adder tree, second half
+t5     Accumulate, SAD final
+t6     Cost = SAD + rate
+t7     16-to-1 minimum, first half
+t8     16-to-1 minimum, second half
+t9     Running best, a one-cycle loop
+t10    Result register, ``result_valid`` from t11
+=====  =================================================================
+
+The result latency is therefore 11 cycles from ``result_due``, one cycle inside
+the limit of 12. Both the minimum and the running best use a strict less-than,
+so the first position in search order wins a tie.
+
+Two bank halves alternate. While one half is searched the sequencer builds the
+next list, requests both windows and fills the other half. A fill is 92 beats,
+so it fits in the 256 cycles of a search with about 150 cycles to spare for the
+list build and the window supplier's latency.
+
+4 Memories
+==========
+
+All 13 macros sit behind wrappers that hold their enables off in scan shift
+and multiplex the BIST onto them. Both kit views are typical-only, so their
+timing carries a 10% derate. Read data appears 218 ps after the clock, and
+inputs need 50 ps of setup and hold. The memories are listed in the following
+table.
+
+==================  =====  ========================  ===========================================
+Use                 Count  Kit cell                  Organisation
+==================  =====  ========================  ===========================================
+Window banks        8      ``fakeregfile_128x64``    Bank b holds pixels 8b to 8b + 7 of a window
+                                                     row; two halves of 64 rows
+Source banks        2      ``fakeregfile_128x64``    Left and right 8 pixels of a row; four
+                                                     slots of 16 rows per channel
+Collocated band     2      ``fakeram_256x64``        Rows y and y + 1 of one channel
+Above row           1      ``fakeram_256x64``        Decided vectors of the row above, per channel
+==================  =====  ========================  ===========================================
+
+The kit's behavioural model of the register file has other ports than its LEF,
+and its RAM model ORs each write into the old word. The project keeps its own
+models of both, with the LEF's pins.
+
+5 Clocking and test
+===================
+
+``core_clk`` enters at the south-west corner. A trunk carries it to the block
+centre, where four group clock multiplexers select ``core_clk`` in function or
+one shift clock in test. The trunk and the four subtrees must reach every flop
+and macro clock pin within 350 ps of the pin with at most 80 ps of skew at the
+slow corner. The farthest sinks are the north-east RAMs, about 300 um away, so
+the whole core_clk tree is SLVT. The insertion budget at SS is given in the
+following table.
+
+==========================  ===========
+Segment                     Budget (ps)
+==========================  ===========
+Trunk, pin to centre        70
+Group multiplexer           30
+Subtree to the region       80
+Two distribution levels     60
+Clock gate                  30
+Leaf buffer                 30
+Total                       300
+==========================  ===========
+
+``mvr_shift_clock_divider`` divides ``scan_clk`` (1.25 ns) by four into
+``shift_clk0`` to ``shift_clk3`` with a four-flop ring, so each shift clock has a
+5 ns period and their rising edges follow 1.25 ns apart. The ring is held while
+``test_mode`` is 0, and ``test_phase`` toggles on every ``shift_clk0`` edge, so
+a tester can find the phase.
+
+The scan enable must change between the last shift edge and the capture edge of
+each group, and those edges are staggered. ``test_se`` is therefore registered
+once per group on the group's own shift clock, group 0 from the pin and each
+next group from the previous one. Each group's enable then has a whole 5 ns
+period to reach its flops, clock gates and memory enables. Each register output
+is ANDed with ``test_mode``, so a register that powers up at 1 can never hold
+scan enable in function.
+
+After placement the scan flops are cut by location into 16 chains of the floor
+or ceiling of N/16 flops. Four neighbouring whole chains form each group, so
+chain lengths differ by at most one flop and each group holds 25% of the flops.
+ASAP7 scan flops have no asynchronous reset, so every scanned flop has a
+synchronous reset. The reset synchronizers use ``DFFASRHQNx1``, stay out of the
+chains and are bypassed while ``test_mode`` is 1.
+
+The four timing modes are given in the following table.
+
+=========  =========================  =======================================
+Mode       Clocks                     Case analysis
+=========  =========================  =======================================
+func       core_clk, apb_clk          test_mode 0, test_se 0
+mbist      core_clk, apb_clk          test_mode 0, test_se 0, BIST select 1
+shift      scan_clk, shift_clk0 to 3  test_mode 1, group scan enables 1
+capture    scan_clk, shift_clk0 to 3  test_mode 1, test_se free
+=========  =========================  =======================================
+
+In capture a path between groups has its capture edge 1.25, 2.5 or 3.75 ns after
+launch. Each case is timed by the generated clocks and none is excepted.
+
+6 Floorplan
+===========
+
+The outline is a 1.3:1 rectangle, long east-west, sized so that the cells of the
+scan-inserted netlist and the macros fill 53% of the core. With ASAP7 areas
+(about 6,800 um2 of cells and 4,900 um2 of macros at plan) the core comes to
+about 170 x 130 um. The measured figure of each run is in the run table.
+
+The engines and their banks hold two thirds of the cells, so they take the
+western 60% of the width, and the smaller units take the east. The regions of
+the floorplan are given in the following table.
+
+================================  =====================================================
+Region                            Contents
+================================  =====================================================
+West edge, centre                 Both source banks side by side, pins toward the core
+North edge, west 60%              Engine 0's four banks in a row, pins toward channels
+South edge, west 60%              Engine 1's four banks, mirrored
+Between the bank rows, west 60%   Engine 0 logic (north), engine 1 logic (south)
+Centre line, east of the engines  Rate unit
+East edge, centre                 Result registers
+North edge, east 40%              Band RAMs, above-row RAM, candidate builder, scaler
+South, east 40%                   Sequencer, registers, BIST, shift clock divider
+================================  =====================================================
+
+The cells of each region must stay under 55% of its free area. Macros keep R0
+or a mirror, with their M4 pins facing a channel, and are placed by script from
+queries. Channels between macros carry soft placement blockages, and each macro
+edge keeps a halo for hold buffers. Ports sit on the side of their interface:
+west ``source_``, ``window_`` and ``fetch_``; north ``band_`` and ``decided_``;
+east ``result_``; south ``apb_``, ``test_``, ``scan_clk`` and the resets, with
+``core_clk`` at the south-west corner.
+
+7 Power
+=======
+
+Signals use M1 to M7. M8 and M9 carry only VDD and VSS, from bumps at 50 um
+pitch per rail over the block. The grid is M1 and M2 followpins, M5 and M6
+straps, M7 straps, and M8 and M9 straps under the bump rows and columns. The
+static drop limit is 3% of the supply at 1.25 times the power, and static drop is
+linear in current, so the drop at the measured power is held to 2.4%. The bump
+footprints are the only sources. Each 128x64 macro counts 1.2 mW and each
+256x64 macro 0.9 mW. The first workload is the densest window of the sustained
+testbench run, and the second is a shift pattern that toggles every scan flop.
+
+8 Timing
+========
+
+Setup and hold are closed in every mode at SS (0.63 V, 100 C) with 5% OCV, and
+hold also at FF. Clock uncertainty is 30 ps for setup and 8 ps for hold. SLVT
+is at most 25% of the cells and is kept for the clock tree and the worst data
+paths. Hold buffers stay under 8% of the cell area.
+
+Every data port is registered at the boundary. Inputs go straight into flops
+and their registered ready is backed by a two-entry buffer. Outputs leave
+flops, and the incoming ready drives the output register's hold multiplexer
+directly. The port budgets are given in the following table.
+
+=========  =============================  =====================  =====================
+Side       Interface                      Input (ns of 1.0)      Output (ns of 1.0)
+=========  =============================  =====================  =====================
+West       ``source_``, ``window_``       0.55                   0.50
+West       ``fetch_``                     0.55                   0.50
+North      ``band_``                      0.50                   0.50
+North      ``decided_``                   0.45                   0.45
+East       ``result_``                    0.40                   0.40
+South      ``apb_p*`` (apb_clk)           4.0                    4.0
+South      ``test_`` (shift clock)        2.5                    2.5
+=========  =============================  =====================  =====================
+
+The only exceptions are the crossings between ``apb_clk`` and ``core_clk``,
+bounded by one core_clk period, and the static test controls, each with its
+reason in the constraints.
