@@ -151,140 +151,140 @@ module cleome_mvr
   // --------------------------------------------------------------------------
   // Internal signals
   // --------------------------------------------------------------------------
-  logic                         source_ready_unit;
-  logic                         window_ready_unit;
-  logic [1:0]                   band_ready_unit;
-  logic                         decided_ready_unit;
-  logic                         apb_pready_unit;
+  logic                                              source_ready_unit;
+  logic                                              window_ready_unit;
+  logic [1:0]                                        band_ready_unit;
+  logic                                              decided_ready_unit;
+  logic                                              apb_pready_unit;
 
-  logic [1:0]                   region_ready;
-  logic [1:0][1:0]              region_slot;
-  logic [1:0][6:0]              region_x;
-  logic [1:0][5:0]              region_y;
-  logic [1:0]                   region_field_start;
-  logic [1:0]                   region_release;
-  logic                         source_write_enable;
-  logic [6:0]                   source_write_address;
-  logic [127:0]                 source_write_data;
-  logic                         source_idle;
+  logic [1:0]                                        region_ready;
+  logic [1:0][1:0]                                   region_slot;
+  logic [1:0][6:0]                                   region_x;
+  logic [1:0][5:0]                                   region_y;
+  logic [1:0]                                        region_field_start;
+  logic [1:0]                                        region_release;
+  logic                                              source_write_enable;
+  logic [6:0]                                        source_write_address;
+  logic [127:0]                                      source_write_data;
+  logic                                              source_idle;
 
-  logic                         fill_start;
-  logic                         fill_channel;
-  logic [2:0]                   fill_reference;
-  logic                         fill_half;
-  logic [1:0][15:0]             fill_x;
-  logic [1:0][15:0]             fill_y;
-  logic                         fill_done;
-  logic [1:0]                   window_write_enable;
-  logic [6:0]                   window_write_address;
-  logic                         window_write_side;
-  logic [127:0]                 window_write_data;
-  logic                         window_idle;
+  logic                                              fill_start;
+  logic                                              fill_channel;
+  logic [2:0]                                        fill_reference;
+  logic                                              fill_half;
+  logic [1:0][15:0]                                  fill_x;
+  logic [1:0][15:0]                                  fill_y;
+  logic                                              fill_done;
+  logic [1:0]                                        window_write_enable;
+  logic [6:0]                                        window_write_address;
+  logic                                              window_write_side;
+  logic [127:0]                                      window_write_data;
+  logic                                              window_idle;
 
-  logic                         build_start;
-  logic                         build_channel;
-  logic [6:0]                   build_x;
-  logic [5:0]                   build_y;
-  logic [15:0]                  build_current_poc;
-  logic [15:0]                  build_collocated_poc;
-  logic [15:0]                  build_target_poc;
-  logic                         build_target_long_term;
-  logic                         build_done;
-  logic [1:0][15:0]             build_mvp_x;
-  logic [1:0][15:0]             build_mvp_y;
+  logic                                              build_start;
+  logic                                              build_channel;
+  logic [6:0]                                        build_x;
+  logic [5:0]                                        build_y;
+  logic [15:0]                                       build_current_poc;
+  logic [15:0]                                       build_collocated_poc;
+  logic [15:0]                                       build_target_poc;
+  logic                                              build_target_long_term;
+  logic                                              build_done;
+  logic [1:0][15:0]                                  build_mvp_x;
+  logic [1:0][15:0]                                  build_mvp_y;
 
-  logic                         neighbour_request;
-  logic                         neighbour_channel;
-  logic [6:0]                   neighbour_x;
-  logic [5:0]                   neighbour_y;
-  logic                         neighbour_valid;
-  logic [63:0]                  neighbour_a1;
-  logic [63:0]                  neighbour_b0;
-  logic [63:0]                  neighbour_b1;
-  logic [63:0]                  neighbour_b2;
-  logic [63:0]                  neighbour_col;
+  logic                                              neighbour_request;
+  logic                                              neighbour_channel;
+  logic [6:0]                                        neighbour_x;
+  logic [5:0]                                        neighbour_y;
+  logic                                              neighbour_valid;
+  logic [63:0]                                       neighbour_a1;
+  logic [63:0]                                       neighbour_b0;
+  logic [63:0]                                       neighbour_b1;
+  logic [63:0]                                       neighbour_b2;
+  logic [63:0]                                       neighbour_col;
 
-  logic                         scale_start;
-  logic [15:0]                  scale_mv_x;
-  logic [15:0]                  scale_mv_y;
-  logic [16:0]                  scale_td;
-  logic [16:0]                  scale_tb;
-  logic                         scale_done;
-  logic [15:0]                  scale_result_x;
-  logic [15:0]                  scale_result_y;
+  logic                                              scale_start;
+  logic [15:0]                                       scale_mv_x;
+  logic [15:0]                                       scale_mv_y;
+  logic [16:0]                                       scale_td;
+  logic [16:0]                                       scale_tb;
+  logic                                              scale_done;
+  logic [15:0]                                       scale_result_x;
+  logic [15:0]                                       scale_result_y;
 
-  logic                         region_begin;
-  logic                         region_begin_channel;
-  logic [6:0]                   region_begin_x;
-  logic [5:0]                   region_begin_y;
-  logic                         region_built;
-  logic                         region_built_channel;
-  logic [1:0]                   decided_received;
-  logic                         decided_unexpected;
-  logic                         vector_idle;
+  logic                                              region_begin;
+  logic                                              region_begin_channel;
+  logic [6:0]                                        region_begin_x;
+  logic [5:0]                                        region_begin_y;
+  logic                                              region_built;
+  logic                                              region_built_channel;
+  logic [1:0]                                        decided_received;
+  logic                                              decided_unexpected;
+  logic                                              vector_idle;
 
-  logic [1:0]                   band_ram_enable;
-  logic [1:0]                   band_ram_write;
-  logic [1:0][7:0]              band_ram_address;
-  logic [1:0][63:0]             band_ram_write_data;
-  logic [1:0][63:0]             band_ram_read_data;
-  logic                         above_ram_enable;
-  logic                         above_ram_write;
-  logic [7:0]                   above_ram_address;
-  logic [63:0]                  above_ram_write_data;
-  logic [63:0]                  above_ram_read_data;
+  logic [1:0]                                        band_ram_enable;
+  logic [1:0]                                        band_ram_write;
+  logic [1:0][7:0]                                   band_ram_address;
+  logic [1:0][63:0]                                  band_ram_write_data;
+  logic [1:0][63:0]                                  band_ram_read_data;
+  logic                                              above_ram_enable;
+  logic                                              above_ram_write;
+  logic [7:0]                                        above_ram_address;
+  logic [63:0]                                       above_ram_write_data;
+  logic [63:0]                                       above_ram_read_data;
 
-  logic                         window_read_enable;
-  logic [6:0]                   window_read_address;
-  logic                         source_read_enable;
-  logic [6:0]                   source_read_address;
-  logic                         read_valid;
-  logic [GROUP_WIDTH-1:0]       read_group;
-  logic                         read_first_row;
-  logic                         read_last_row;
-  logic [1:0][255:0]            window_words;
-  logic [127:0]                 source_row;
-  logic [1:0]                   sad_valid;
-  logic [1:0][POSITIONS_PER_CYCLE*SAD_WIDTH-1:0] sad;
-  logic                         search_start;
-  logic                         search_accept;
-  logic                         batch_start;
-  logic [2:0]                   batch_dy;
-  logic [GROUP_WIDTH-1:0]       batch_group;
-  logic [1:0][15:0]             job_mvp_x;
-  logic [1:0][15:0]             job_mvp_y;
-  logic [1:0][15:0]             job_pred_x;
-  logic [1:0][15:0]             job_pred_y;
-  logic [15:0]                  job_lambda;
-  logic                         job_channel;
-  logic [6:0]                   job_x;
-  logic [5:0]                   job_y;
-  logic [2:0]                   job_reference;
-  logic                         job_last;
-  logic                         result_late;
+  logic                                              window_read_enable;
+  logic [6:0]                                        window_read_address;
+  logic                                              source_read_enable;
+  logic [6:0]                                        source_read_address;
+  logic                                              read_valid;
+  logic [GROUP_WIDTH-1:0]                            read_group;
+  logic                                              read_first_row;
+  logic                                              read_last_row;
+  logic [1:0][255:0]                                 window_words;
+  logic [127:0]                                      source_row;
+  logic [1:0]                                        sad_valid;
+  logic [1:0][POSITIONS_PER_CYCLE*SAD_WIDTH-1:0]     sad;
+  logic                                              search_start;
+  logic                                              search_accept;
+  logic                                              batch_start;
+  logic [2:0]                                        batch_dy;
+  logic [GROUP_WIDTH-1:0]                            batch_group;
+  logic [1:0][15:0]                                  job_mvp_x;
+  logic [1:0][15:0]                                  job_mvp_y;
+  logic [1:0][15:0]                                  job_pred_x;
+  logic [1:0][15:0]                                  job_pred_y;
+  logic [15:0]                                       job_lambda;
+  logic                                              job_channel;
+  logic [6:0]                                        job_x;
+  logic [5:0]                                        job_y;
+  logic [2:0]                                        job_reference;
+  logic                                              job_last;
+  logic                                              result_late;
 
-  logic [1:0][15:0]             active_current_poc;
-  logic [1:0][15:0]             active_collocated_poc;
-  logic [1:0][2:0]              active_reference_count;
-  logic [1:0][5:0][15:0]        active_reference_poc;
-  logic [1:0][5:0]              active_reference_long_term;
-  logic [1:0][15:0]             active_lambda;
-  logic [1:0]                   field_start_copy;
-  logic                         core_idle;
+  logic [1:0][15:0]                                  active_current_poc;
+  logic [1:0][15:0]                                  active_collocated_poc;
+  logic [1:0][2:0]                                   active_reference_count;
+  logic [1:0][MAX_REFERENCES-1:0][15:0]              active_reference_poc;
+  logic [1:0][MAX_REFERENCES-1:0]                    active_reference_long_term;
+  logic [1:0][15:0]                                  active_lambda;
+  logic [1:0]                                        field_start_copy;
+  logic                                              core_idle;
 
-  logic                         bist_request;
-  logic                         bist_select;
-  logic                         bist_active;
-  logic                         bist_done;
-  logic                         bist_fail;
-  logic                         bist_refused;
-  logic [7:0]                   bist_address;
-  logic                         bist_read;
-  logic                         bist_write;
-  logic                         bist_pattern;
-  logic                         bist_compare;
-  logic                         bist_expect;
-  logic [12:0]                  bist_error;
+  logic                                              bist_request;
+  logic                                              bist_select;
+  logic                                              bist_active;
+  logic                                              bist_done;
+  logic                                              bist_fail;
+  logic                                              bist_refused;
+  logic [7:0]                                        bist_address;
+  logic                                              bist_read;
+  logic                                              bist_write;
+  logic                                              bist_pattern;
+  logic                                              bist_compare;
+  logic                                              bist_expect;
+  logic [12:0]                                       bist_error;
 
   // --------------------------------------------------------------------------
   // Port readies
@@ -853,8 +853,8 @@ module cleome_mvr
     .apb_prdata                 (apb_prdata),
     .apb_pready                 (apb_pready_unit),
     .apb_pslverr                (apb_pslverr),
-    .clk                        (group_clock[3]),
-    .rst_n                      (core_reset_n),
+    .core_clk                   (group_clock[3]),
+    .core_rst_n                 (core_reset_n),
     .active_current_poc         (active_current_poc),
     .active_collocated_poc      (active_collocated_poc),
     .active_reference_count     (active_reference_count),

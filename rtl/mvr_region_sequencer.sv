@@ -19,8 +19,8 @@ module mvr_region_sequencer
   input  logic [1:0][15:0]            active_current_poc,
   input  logic [1:0][15:0]            active_collocated_poc,
   input  logic [1:0][2:0]             active_reference_count,
-  input  logic [1:0][5:0][15:0]       active_reference_poc,
-  input  logic [1:0][5:0]             active_reference_long_term,
+  input  logic [1:0][MAX_REFERENCES-1:0][15:0] active_reference_poc,
+  input  logic [1:0][MAX_REFERENCES-1:0] active_reference_long_term,
   input  logic [1:0][15:0]            active_lambda,
   output logic [1:0]                  field_start_copy,
 
