@@ -25,6 +25,7 @@ module mvr_ram_256x64 (
   logic        macro_write_enable;
   logic [7:0]  macro_address;
   logic [63:0] macro_write_data;
+  logic        mismatch;
 
   // ---- BIST multiplexer -------------------------------------------------------
   always_comb begin
@@ -52,10 +53,14 @@ module mvr_ram_256x64 (
   );
 
   // ---- BIST compare -----------------------------------------------------------
+  // Every bit of a word holds the same value, so one AND and one OR tree
+  // replace a 64-bit comparator
+  assign mismatch = bist_expect ? !(&read_data) : (|read_data);
+
   always_ff @(posedge clk) begin
     if (!bist_select) begin
       bist_error <= 1'b0;
-    end else if (bist_compare && (read_data != {64{bist_expect}})) begin
+    end else if (bist_compare && mismatch) begin
       bist_error <= 1'b1;
     end
   end

@@ -27,6 +27,7 @@ module mvr_regfile_128x64 (
   logic        macro_write_enable;
   logic [6:0]  macro_write_address;
   logic [63:0] macro_write_data;
+  logic        mismatch;
   logic        bist_in_range;
   logic        bist_read_issued;
 
@@ -63,6 +64,10 @@ module mvr_regfile_128x64 (
   );
 
   // ---- BIST compare -----------------------------------------------------------
+  // Every bit of a word holds the same value, so one AND and one OR tree
+  // replace a 64-bit comparator
+  assign mismatch = bist_expect ? !(&read_data) : (|read_data);
+
   // A read above word 127 is dropped, so its compare must be skipped to avoid
   // checking the data of an earlier read.
   always_ff @(posedge clk) begin
@@ -72,7 +77,7 @@ module mvr_regfile_128x64 (
   always_ff @(posedge clk) begin
     if (!bist_select) begin
       bist_error <= 1'b0;
-    end else if (bist_compare && bist_read_issued && (read_data != {64{bist_expect}})) begin
+    end else if (bist_compare && bist_read_issued && mismatch) begin
       bist_error <= 1'b1;
     end
   end
