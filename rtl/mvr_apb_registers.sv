@@ -309,9 +309,10 @@ module mvr_apb_registers
   // ---- Commit copy ------------------------------------------------------------
   // The shadow bank is locked from the COMMIT write until the acknowledge
   // has dropped, so it is stable when the synchronized request enables the
-  // copy. A core reset clears the acknowledge and a pending request is
-  // copied again at the next field start.
-  assign copy = field_start_copy & commit_request_core & ~commit_acknowledge;
+  // copy, and a repeated copy while the acknowledge is high changes nothing.
+  // A core reset clears the acknowledge, so a request that the APB side has
+  // not yet seen acknowledged is copied again at the next field start.
+  assign copy = field_start_copy & commit_request_core;
 
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
