@@ -89,30 +89,32 @@ module mvr_apb_registers
   // APB domain
   // =============================================================================
 
-  logic       access;
-  logic       write_access;
-  logic [9:0] word;
-  logic       select_id;
-  logic       select_status;
-  logic       select_bist;
-  logic       channel_block;
-  logic       channel;
-  logic [3:0] offset;
-  logic [2:0] reference;
-  logic       select_commit;
-  logic       select_current;
-  logic       select_collocated;
-  logic       select_count;
-  logic       select_lambda;
-  logic       select_reference;
-  logic       select_shadow;
-  logic [1:0] locked;
-  logic       start_reads;
-  logic       count_invalid;
-  logic       refuse;
-  logic       write_ok;
-  logic       start_accept;
-  logic [31:0] read_value;
+  logic                            access;
+  logic                            write_access;
+  logic [9:0]                      word;
+  logic                            select_id;
+  logic                            select_status;
+  logic                            select_bist;
+  logic                            channel_block;
+  logic                            channel;
+  logic [3:0]                      offset;
+  logic [2:0]                      reference;
+  logic                            select_commit;
+  logic                            select_current;
+  logic                            select_collocated;
+  logic                            select_count;
+  logic                            select_lambda;
+  logic                            select_reference;
+  logic                            select_shadow;
+  logic [1:0]                      locked;
+  logic                            start_reads;
+  logic                            count_invalid;
+  logic                            refuse;
+  logic                            write_ok;
+  logic                            start_accept;
+  logic [MAX_REFERENCES-1:0][15:0] channel_reference_poc;
+  logic [MAX_REFERENCES-1:0]       channel_long_term;
+  logic [31:0]                     read_value;
 
   // ---- Address decode ---------------------------------------------------------
   // pready is low in the first access cycle, so that cycle does the work
@@ -176,9 +178,16 @@ module mvr_apb_registers
     if (write_ok && select_lambda) begin
       shadow_lambda[channel] <= apb_pwdata[15:0];
     end
-    if (write_ok && select_reference) begin
-      shadow_reference_poc[channel][reference]       <= apb_pwdata[15:0];
-      shadow_reference_long_term[channel][reference] <= apb_pwdata[16];
+  end
+
+  for (genvar c = 0; c < 2; c++) begin : g_channel
+    for (genvar r = 0; r < MAX_REFERENCES; r++) begin : g_reference
+      always_ff @(posedge apb_clk) begin
+        if (write_ok && select_reference && (channel == 1'(c)) && (reference == 3'(r))) begin
+          shadow_reference_poc[c][r]       <= apb_pwdata[15:0];
+          shadow_reference_long_term[c][r] <= apb_pwdata[16];
+        end
+      end
     end
   end
 
@@ -246,6 +255,9 @@ module mvr_apb_registers
     end
   end
 
+  assign channel_reference_poc = shadow_reference_poc[channel];
+  assign channel_long_term     = shadow_reference_long_term[channel];
+
   // ---- Read data --------------------------------------------------------------
   always_comb begin
     read_value = 32'd0;
@@ -267,7 +279,7 @@ module mvr_apb_registers
     end else if (select_lambda) begin
       read_value[15:0] = shadow_lambda[channel];
     end else if (select_reference) begin
-      read_value[16:0] = {shadow_reference_long_term[channel][reference], shadow_reference_poc[channel][reference]};
+      read_value[16:0] = {channel_long_term[reference], channel_reference_poc[reference]};
     end
   end
 

@@ -361,7 +361,7 @@ module mvr_apb_registers_tb;
     fork
       write(12'h008, 32'h1);
       begin
-        @(posedge apb_clk iff (apb_psel && apb_penable));
+        do @(posedge apb_clk); while (!(apb_psel && apb_penable));
         #0.1 core_idle = 0;
       end
     join
@@ -392,7 +392,7 @@ module mvr_apb_registers_tb;
     fork
       write(12'h008, 32'h1);
       begin
-        @(posedge apb_clk iff (apb_psel && apb_penable));
+        do @(posedge apb_clk); while (!(apb_psel && apb_penable));
         #0.1 core_rst_n = 0;
         repeat (16) @(negedge core_clk);
         core_rst_n = 1;
