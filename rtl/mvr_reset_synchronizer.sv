@@ -30,7 +30,7 @@ module mvr_reset_synchronizer (
     .QN     (second_n)
   );
 
-  // Scan test controls every synchronous reset from the chains
+  // Held inactive in test, so the chains control every reset flop
   assign rst_n = second_n | test_mode;
 
 endmodule

@@ -11,7 +11,8 @@ module mvr_shift_clock_divider (
 );
 
   // Held value 0110 makes shift_clk0 rise at the second scan_clk edge after
-  // test_mode rises, and shift_clk1 to 3 at the three edges after that.
+  // test_mode rises, and shift_clk1 to 3 at the three edges after that. Note
+  // that shift_clk3 also rises once at the first edge.
   localparam logic [3:0] RING_START = 4'b0110;
 
   logic [3:0] ring;
