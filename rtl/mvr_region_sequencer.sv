@@ -173,12 +173,19 @@ module mvr_region_sequencer
     end
   end
 
+  logic [15:0] corner_x;
+  logic [15:0] corner_y;
+
+  // Window corners without the predictor, 16x - 8 and 16y - 4, are formed
+  // here so that the corner step later needs one add.
   always_ff @(posedge clk) begin
     if (select) begin
       build_channel <= select_channel;
       build_x       <= region_x[select_channel];
       build_y       <= region_y[select_channel];
       build_slot    <= region_slot[select_channel];
+      corner_x      <= 16'({region_x[select_channel], 4'd0}) - 16'd8;
+      corner_y      <= 16'({region_y[select_channel], 4'd0}) - 16'd4;
     end
   end
 
@@ -245,8 +252,6 @@ module mvr_region_sequencer
   // --------------------------------------------------------------------------
   logic [1:0][16:0] rounded_x;
   logic [1:0][16:0] rounded_y;
-  logic [15:0]      corner_x;
-  logic [15:0]      corner_y;
 
   // Predictors are widened before the rounding add, which overflows 16 bits
   // at the top of the vector range.
@@ -255,10 +260,10 @@ module mvr_region_sequencer
       rounded_x[k] = 17'(signed'(build_mvp_x[k])) + 17'sd2;
       rounded_y[k] = 17'(signed'(build_mvp_y[k])) + 17'sd2;
     end
-    corner_x = 16'({descriptor_x[build_half], 4'd0}) - 16'd8;
-    corner_y = 16'({descriptor_y[build_half], 4'd0}) - 16'd4;
   end
 
+  // The corner registers still hold the built region in the describe cycle,
+  // because the next region is selected at the earliest in that cycle.
   always_ff @(posedge clk) begin
     if (build_done) begin
       for (int k = 0; k < 2; k++) begin
