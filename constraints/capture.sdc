@@ -5,17 +5,9 @@ set constraints_dir [file dirname [info script]]
 
 source $constraints_dir/clocks_test.tcl
 
-# ---- Mode --------------------------------------------------------------------
-# Scan modes: test_mode high selects the shift clocks at every clock mux and
-# holds both reset synchronizer outputs inactive. test_se stays free, so the
-# scan enable registers and the paths between groups are timed.
-set_case_analysis 1 [get_ports test_mode]
-# core_clk and apb_clk are deselected at every clock mux and reach only the
-# reset synchronizers, whose outputs test_mode overrides, so both are stopped.
-set_case_analysis 0 [get_ports {core_clk apb_clk}]
-# The reset pins reach only those synchronizers, so both are held inactive.
-set_case_analysis 1 [get_ports {core_rst_n apb_rst_n}]
-
+# test_se stays free here, so the scan enable registers and every path between
+# groups are timed by the shift clocks.
+source $constraints_dir/case_test.tcl
 source $constraints_dir/environment.tcl
 
 # ---- Ports -------------------------------------------------------------------

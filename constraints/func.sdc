@@ -4,16 +4,7 @@
 set constraints_dir [file dirname [info script]]
 
 source $constraints_dir/clocks_func.tcl
-
-# ---- Mode --------------------------------------------------------------------
-# Function mode: test_mode low selects core_clk and apb_clk at every clock mux,
-# bypasses nothing and holds every scan enable low.
-set_case_analysis 0 [get_ports test_mode]
-set_case_analysis 0 [get_ports test_se]
-# The tester stops scan_clk outside scan modes. The divider is held while
-# test_mode is low, so nothing that scan_clk reaches is live here.
-set_case_analysis 0 [get_ports scan_clk]
-
+source $constraints_dir/case_func.tcl
 source $constraints_dir/environment.tcl
 
 # ---- Ports -------------------------------------------------------------------
