@@ -334,6 +334,8 @@ Result due while ``result_ready`` is low        Held on the port, RESULT_LATE se
 Shadow write while COMMIT reads 1               Refused with PSLVERR, register unchanged
 COMMIT written while it reads 1                 Refused with PSLVERR
 BIST start while STATUS IDLE is 0               Refused with PSLVERR
+START written while it reads 1                  Refused with PSLVERR
+BIST start while BIST_ACTIVE is 1               The core refuses it, BIST_REFUSED set
 BIST start requested as traffic arrives         The core refuses it, BIST_REFUSED set (section 6)
 Window beat whose tag is not the current one    Accepted and discarded
 Band and decided beats in one cycle             Both taken: they use different RAMs
@@ -371,11 +373,13 @@ channel is locked while it reads 1. Each channel must be committed once after
 power-up before its first field. Shadow and active banks are left unchanged by
 both resets, so they are undefined from power-up until written and committed.
 
-STATUS IDLE is 1 when the block holds no region, request, window, search or
+STATUS follows core events within 3 apb_clk cycles, and COMMIT reads 0 within 3
+apb_clk cycles of the copy. STATUS IDLE is 1 when the block holds no region, request, window, search or
 result, and no beat waits in an input buffer. Writing 1 to bit 1 or 2 of STATUS
 clears both RESULT_LATE and DECIDED_UNEXPECTED. BIST_DONE, BIST_FAIL and
 BIST_REFUSED hold the answer to the last BIST start until the next start or an
-APB reset.
+APB reset. They answer only a BIST that this start began. START reads 1 until the
+core's answer to it has been seen and its refusal, if any, has dropped.
 
 6 Memory BIST
 =============
@@ -420,10 +424,15 @@ the requests changes at every core reset.
 
 ``scan_clk`` is divided by four into ``shift_clk0`` to ``shift_clk3``, whose
 rising edges are 1.25 ns apart, in that order. The divider is held while
-``test_mode`` is 0, and ``shift_clk0`` first rises at the second rising edge of
-``scan_clk`` after ``test_mode`` rises. ``test_phase`` toggles at each rising
-edge of ``shift_clk0``, so a tester can find the phase. Each shift clock drives
-four of the 16 chains. ``test_si[k]`` and ``test_so[k]`` belong to chain k, and
-chain k shifts on ``shift_clk`` k div 4. ``test_se`` is registered on
-``shift_clk0`` and passed from group to group, so group g sees it g + 1 of its
-own edges after the pin. Scan enable is held off wherever ``test_mode`` is 0.
+``test_mode`` is 0. After ``test_mode`` rises, ``shift_clk3`` rises at the first
+rising edge of ``scan_clk`` and ``shift_clk0`` at the second, and the order then
+repeats every four edges. ``test_phase`` is registered on ``scan_clk`` and
+toggles at each edge that raises ``shift_clk0``, so a tester can find the phase.
+It is 0 while ``test_mode`` is 0.
+
+Each shift clock drives four of the 16 chains. ``test_si[k]`` and ``test_so[k]``
+belong to chain k, and chain k shifts on ``shift_clk`` k div 4. ``test_se`` is
+registered on ``shift_clk0`` and passed on from group to group, each group on its
+own shift clock. A change of ``test_se`` at least 2.5 ns before a rising edge of
+``shift_clk0`` reaches every group by the next edge of that group's clock after
+that ``shift_clk0`` edge. Scan enable is held off wherever ``test_mode`` is 0.
