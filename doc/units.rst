@@ -199,24 +199,24 @@ t10, so ``result_valid`` rises in t11 of the last read.
 3.5 Registers and BIST
 ----------------------
 
-=============================  ==========  ====  ==============================================
-Signal                         From        Bits  Function
-=============================  ==========  ====  ==============================================
-``active_current_poc[c]``      registers   16    Active bank, core domain
-``active_collocated_poc[c]``   registers   16
-``active_reference_count[c]``  registers   3
-``active_reference_poc[c][r]`` registers   16
-``active_reference_long_term`` registers   6     Per channel, bit r
-``active_lambda[c]``           registers   16
-``field_start_copy[c]``        sequencer   1     Pulse: channel c opens a field; copy if committed
-``core_idle``                  sequencer   1     Status IDLE, core domain
-``status_result_late``         rate unit   1     Pulse
-``status_decided_unexpected``  store       1     Pulse
-``bist_request``               registers   1     Synchronized START, core domain level
-``bist_select``                BIST        1     Memories owned by the BIST; all readies low
-``bist_active``, ``_done``,    BIST        1     Core-domain levels
+================================  ==========  ====  ==============================================
+Signal                            From        Bits  Function
+================================  ==========  ====  ==============================================
+``active_current_poc[c]``         registers   16    Active bank, core domain
+``active_collocated_poc[c]``      registers   16
+``active_reference_count[c]``     registers   3
+``active_reference_poc[c]``       registers   6x16  Per channel, reference r at bits 16r+15:16r
+``active_reference_long_term``    registers   6     Per channel, bit r
+``active_lambda[c]``              registers   16
+``field_start_copy[c]``           sequencer   1     Pulse: channel c opens a field; copy if committed
+``core_idle``                     sequencer   1     Status IDLE, core domain
+``status_result_late``            rate unit   1     Pulse
+``status_decided_unexpected``     store       1     Pulse
+``bist_request``                  registers   1     Synchronized START, core domain level
+``bist_select``                   BIST        1     Memories owned by the BIST; all readies low
+``bist_active``, ``_done``,       BIST        1     Core-domain levels
 ``_fail``, ``_refused``
-=============================  ==========  ====  ==============================================
+================================  ==========  ====  ==============================================
 
 The sequencer leaves at least one cycle between ``field_start_copy`` and the
 first ``build_start`` of that region.
