@@ -509,9 +509,7 @@ module cleome_mvr
 
   always_comb begin
     for (int e = 0; e < 2; e++) begin
-      for (int b = 0; b < 4; b++) begin
-        window_bank_write[e][b] = window_write_enable[e] && window_write_side == (b >= 2);
-      end
+      window_bank_write[e] = {4{window_write_enable[e]}} & (window_write_side ? 4'b1100 : 4'b0011);
     end
   end
 

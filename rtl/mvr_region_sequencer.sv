@@ -101,12 +101,12 @@ module mvr_region_sequencer
   // --------------------------------------------------------------------------
   // Job descriptors, one per bank half
   // --------------------------------------------------------------------------
-  logic [1:0][1:0][15:0] descriptor_mvp_x;
-  logic [1:0][1:0][15:0] descriptor_mvp_y;
-  logic [1:0][1:0][15:0] descriptor_pred_x;
-  logic [1:0][1:0][15:0] descriptor_pred_y;
-  logic [1:0][1:0][15:0] descriptor_fill_x;
-  logic [1:0][1:0][15:0] descriptor_fill_y;
+  logic [1:0][15:0]      descriptor_mvp_x  [2];
+  logic [1:0][15:0]      descriptor_mvp_y  [2];
+  logic [1:0][15:0]      descriptor_pred_x [2];
+  logic [1:0][15:0]      descriptor_pred_y [2];
+  logic [1:0][15:0]      descriptor_fill_x [2];
+  logic [1:0][15:0]      descriptor_fill_y [2];
   logic [1:0][15:0]      descriptor_lambda;
   logic [1:0]            descriptor_channel;
   logic [1:0][1:0]       descriptor_slot;
@@ -192,7 +192,9 @@ module mvr_region_sequencer
   // --------------------------------------------------------------------------
   // Predictor list builds
   // --------------------------------------------------------------------------
-  logic [2:0] count_now;
+  logic [2:0]                       count_now;
+  logic [MAX_REFERENCES-1:0][15:0]  channel_reference_poc;
+  logic [MAX_REFERENCES-1:0]        channel_reference_long_term;
 
   // The active bank is stable from two cycles after field_start_copy, when
   // the first build of the region is issued and the count is sampled.
@@ -203,8 +205,10 @@ module mvr_region_sequencer
 
     build_current_poc      = active_current_poc[build_channel];
     build_collocated_poc   = active_collocated_poc[build_channel];
-    build_target_poc       = active_reference_poc[build_channel][build_reference];
-    build_target_long_term = active_reference_long_term[build_channel][build_reference];
+    channel_reference_poc       = active_reference_poc[build_channel];
+    channel_reference_long_term = active_reference_long_term[build_channel];
+    build_target_poc            = channel_reference_poc[build_reference];
+    build_target_long_term      = channel_reference_long_term[build_reference];
 
     region_begin_channel = build_channel;
     region_begin_x       = build_x;
@@ -250,15 +254,27 @@ module mvr_region_sequencer
   // --------------------------------------------------------------------------
   // Rounded predictors and window corners
   // --------------------------------------------------------------------------
-  logic [1:0][16:0] rounded_x;
-  logic [1:0][16:0] rounded_y;
+  logic [16:0]      rounded_x [2];
+  logic [16:0]      rounded_y [2];
+  logic [1:0][15:0] rounded_pred_x;
+  logic [1:0][15:0] rounded_pred_y;
+  logic [1:0][15:0] build_pred_x;
+  logic [1:0][15:0] build_pred_y;
+  logic [1:0][15:0] build_fill_x;
+  logic [1:0][15:0] build_fill_y;
 
   // Predictors are widened before the rounding add, which overflows 16 bits
   // at the top of the vector range.
   always_comb begin
+    build_pred_x = descriptor_pred_x[build_half];
+    build_pred_y = descriptor_pred_y[build_half];
     for (int k = 0; k < 2; k++) begin
-      rounded_x[k] = 17'(signed'(build_mvp_x[k])) + 17'sd2;
-      rounded_y[k] = 17'(signed'(build_mvp_y[k])) + 17'sd2;
+      rounded_x[k]      = 17'(signed'(build_mvp_x[k])) + 17'sd2;
+      rounded_y[k]      = 17'(signed'(build_mvp_y[k])) + 17'sd2;
+      rounded_pred_x[k] = {rounded_x[k][16], rounded_x[k][16:2]};
+      rounded_pred_y[k] = {rounded_y[k][16], rounded_y[k][16:2]};
+      build_fill_x[k]   = corner_x + build_pred_x[k];
+      build_fill_y[k]   = corner_y + build_pred_y[k];
     end
   end
 
@@ -266,18 +282,14 @@ module mvr_region_sequencer
   // because the next region is selected at the earliest in that cycle.
   always_ff @(posedge clk) begin
     if (build_done) begin
-      for (int k = 0; k < 2; k++) begin
-        descriptor_mvp_x[build_half][k]  <= build_mvp_x[k];
-        descriptor_mvp_y[build_half][k]  <= build_mvp_y[k];
-        descriptor_pred_x[build_half][k] <= {rounded_x[k][16], rounded_x[k][16:2]};
-        descriptor_pred_y[build_half][k] <= {rounded_y[k][16], rounded_y[k][16:2]};
-      end
+      descriptor_mvp_x[build_half]  <= build_mvp_x;
+      descriptor_mvp_y[build_half]  <= build_mvp_y;
+      descriptor_pred_x[build_half] <= rounded_pred_x;
+      descriptor_pred_y[build_half] <= rounded_pred_y;
     end
     if (describe) begin
-      for (int k = 0; k < 2; k++) begin
-        descriptor_fill_x[build_half][k] <= corner_x + descriptor_pred_x[build_half][k];
-        descriptor_fill_y[build_half][k] <= corner_y + descriptor_pred_y[build_half][k];
-      end
+      descriptor_fill_x[build_half] <= build_fill_x;
+      descriptor_fill_y[build_half] <= build_fill_y;
     end
   end
 

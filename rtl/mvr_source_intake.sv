@@ -84,15 +84,17 @@ module mvr_source_intake (
   logic            row_channel;
   logic [1:0]      row_slot;
   logic [1:0][2:0] slots_used;
+  logic [2:0]      head_used;
   logic [1:0][2:0] slots_complete;
   logic [1:0][1:0] oldest_slot;
 
   always_comb begin
     head_channel = buffer_channel[buffer_read_pointer];
+    head_used    = slots_used[head_channel];
     first_row    = write_row == 4'd0;
-    pop          = buffer_count != 2'd0 && (!first_row || !slots_used[head_channel][2]);
+    pop          = buffer_count != 2'd0 && (!first_row || !head_used[2]);
     row_channel  = first_row ? head_channel : write_channel;
-    row_slot     = first_row ? oldest_slot[head_channel] + slots_used[head_channel][1:0] : write_slot;
+    row_slot     = first_row ? oldest_slot[head_channel] + head_used[1:0] : write_slot;
 
     source_write_enable  = pop;
     source_write_address = {row_channel, row_slot, write_row};
@@ -117,11 +119,11 @@ module mvr_source_intake (
   // --------------------------------------------------------------------------
   // Slot rings
   // --------------------------------------------------------------------------
-  logic [1:0][3:0][6:0] header_x;
-  logic [1:0][3:0][5:0] header_y;
-  logic [1:0][3:0]      header_field_start;
-  logic [1:0]           slot_open;
-  logic [1:0]           slot_close;
+  logic [6:0] header_x           [2][4];
+  logic [5:0] header_y           [2][4];
+  logic       header_field_start [2][4];
+  logic [1:0] slot_open;
+  logic [1:0] slot_close;
 
   always_comb begin
     for (int c = 0; c < 2; c++) begin
