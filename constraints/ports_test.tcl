@@ -37,7 +37,8 @@ set_multicycle_path -hold  -start 3 -from $phase_register -to [get_ports test_ph
 
 # ---- Function ports in scan modes --------------------------------------------
 # In scan modes every function port runs on the shift clock of its unit's
-# group and takes the test pin budget.
+# group and takes the test pin budget. The delays are added, because the
+# implementation SDC also holds the function budgets on the same ports.
 set shift2_outside [at_mean_arrival shift_clk2]
 set shift3_outside [at_mean_arrival shift_clk3]
 
