@@ -1,0 +1,134 @@
+# ============================================================================
+# Makefile -- Cleome-MVR implementation flow
+# ============================================================================
+
+DESIGN_TOP   ?= cleome_mvr
+THREADS      ?= 4
+FLOW_HOME    ?= /opt/orfs/flow
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+FLOW_SDC     ?= constraints/flow.sdc
+
+BUILD   := build/flow
+REPORTS := $(BUILD)/reports
+LOGS    := $(BUILD)/logs
+STAMPS  := $(BUILD)/stamps
+
+# ---- Sources -----------------------------------------------------------------
+ifneq ($(wildcard design.json),)
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+else
+RTL_FILES := \
+  rtl/mvr_pkg.sv \
+  rtl/mvr_clock_gate.sv \
+  rtl/mvr_clock_mux.sv \
+  rtl/mvr_synchronizer.sv \
+  rtl/mvr_reset_synchronizer.sv \
+  rtl/mvr_regfile_128x64.sv \
+  rtl/mvr_ram_256x64.sv \
+  rtl/mvr_source_intake.sv \
+  rtl/mvr_window_intake.sv \
+  rtl/mvr_vector_store.sv \
+  rtl/mvr_candidate_builder.sv \
+  rtl/mvr_distance_scaler.sv \
+  rtl/mvr_region_sequencer.sv \
+  rtl/mvr_sad_engine.sv \
+  rtl/mvr_rate_unit.sv \
+  rtl/mvr_apb_registers.sv \
+  rtl/mvr_memory_bist.sv \
+  rtl/mvr_shift_clock_divider.sv \
+  rtl/cleome_mvr.sv
+endif
+
+# ---- Tool environment --------------------------------------------------------
+export DESIGN_TOP PLATFORM_DIR THREADS FLOW_SDC RTL_FILES
+export RESULTS_DIR := $(BUILD)
+export REPORTS_DIR := $(REPORTS)
+
+# ABC can hang with a long TMPDIR and no terminal type, as in CI
+export TMPDIR := /tmp
+export QT_QPA_PLATFORM := offscreen
+
+YOSYS    := yosys
+OPENROAD := openroad -no_init -exit
+
+# $(call run_stage,NAME,COMMAND): log, time and, on failure, the log's tail
+define run_stage
+	@mkdir -p $(LOGS) $(REPORTS)
+	@echo "---- $(1)"
+	@start=$$(date +%s); \
+	if $(2) > $(LOGS)/$(1).log 2>&1; then \
+	  echo "$(1) $$(( $$(date +%s) - start )) s" | tee -a $(REPORTS)/run_times.txt; \
+	else \
+	  tail -n 40 $(LOGS)/$(1).log; echo "$(1) failed, see $(LOGS)/$(1).log"; exit 1; \
+	fi
+endef
+
+# ---- Content stamps ----------------------------------------------------------
+# A stamp is rewritten only when the content of its inputs changes, so a
+# stage is redone for a real change and never for a touched file.
+FLOW_TCL := flow/config.tcl flow/common.tcl
+SDC_FILES := $(FLOW_SDC) $(wildcard $(dir $(FLOW_SDC))*.tcl)
+
+SYNTH_INPUTS     := $(RTL_FILES) flow/synth.tcl flow/config.tcl
+FLOORPLAN_INPUTS := $(BUILD)/1_synth.v $(SDC_FILES) flow/floorplan.tcl $(FLOW_TCL)
+SCAN_INPUTS      := $(BUILD)/2_floorplan.odb flow/scan.tcl $(FLOW_TCL)
+PDN_INPUTS       := $(BUILD)/3_1_scan.odb flow/pdn.tcl $(FLOW_TCL)
+GLOBAL_INPUTS    := $(BUILD)/3_2_pdn.odb $(SDC_FILES) flow/global_place.tcl $(FLOW_TCL)
+PLACE_INPUTS     := $(BUILD)/4_1_global_place.odb $(SDC_FILES) flow/place.tcl flow/picture.tcl $(FLOW_TCL)
+
+SETTINGS := DESIGN_TOP=$(DESIGN_TOP) PLATFORM_DIR=$(PLATFORM_DIR)
+
+$(STAMPS)/synth.sha: $(SYNTH_INPUTS) FORCE
+	@scripts/stamp $@ $(SYNTH_INPUTS) -- $(SETTINGS) RTL_FILES="$(RTL_FILES)"
+
+$(STAMPS)/floorplan.sha: $(FLOORPLAN_INPUTS) FORCE
+	@scripts/stamp $@ $(FLOORPLAN_INPUTS) -- $(SETTINGS)
+
+$(STAMPS)/scan.sha: $(SCAN_INPUTS) FORCE
+	@scripts/stamp $@ $(SCAN_INPUTS) -- $(SETTINGS)
+
+$(STAMPS)/pdn.sha: $(PDN_INPUTS) FORCE
+	@scripts/stamp $@ $(PDN_INPUTS) -- $(SETTINGS)
+
+$(STAMPS)/global_place.sha: $(GLOBAL_INPUTS) FORCE
+	@scripts/stamp $@ $(GLOBAL_INPUTS) -- $(SETTINGS)
+
+$(STAMPS)/place.sha: $(PLACE_INPUTS) FORCE
+	@scripts/stamp $@ $(PLACE_INPUTS) -- $(SETTINGS)
+
+# ---- Stages ------------------------------------------------------------------
+$(BUILD)/1_synth.v: $(STAMPS)/synth.sha
+	$(call run_stage,1_synth,$(YOSYS) -c flow/synth.tcl)
+
+$(BUILD)/2_floorplan.odb: $(STAMPS)/floorplan.sha
+	$(call run_stage,2_floorplan,$(OPENROAD) flow/floorplan.tcl)
+
+$(BUILD)/3_1_scan.odb: $(STAMPS)/scan.sha
+	$(call run_stage,3_1_scan,$(OPENROAD) flow/scan.tcl)
+
+$(BUILD)/3_2_pdn.odb: $(STAMPS)/pdn.sha
+	$(call run_stage,3_2_pdn,$(OPENROAD) flow/pdn.tcl)
+
+$(BUILD)/4_1_global_place.odb: $(STAMPS)/global_place.sha
+	$(call run_stage,4_1_global_place,$(OPENROAD) flow/global_place.tcl)
+
+$(BUILD)/4_place.odb: $(STAMPS)/place.sha
+	$(call run_stage,4_place,$(OPENROAD) flow/place.tcl)
+
+.PHONY: synth floorplan scan pdn global_place place ci-flow ci clean-flow FORCE
+synth:        $(BUILD)/1_synth.v
+floorplan:    $(BUILD)/2_floorplan.odb
+scan:         $(BUILD)/3_1_scan.odb
+pdn:          $(BUILD)/3_2_pdn.odb
+global_place: $(BUILD)/4_1_global_place.odb
+place:        $(BUILD)/4_place.odb
+
+# ---- Continuous integration --------------------------------------------------
+ci-flow: global_place
+
+ci: ci-flow
+
+clean-flow:
+	rm -rf $(BUILD)
+
+FORCE:
