@@ -97,7 +97,12 @@ Port                       Dir    Bits   Function
 =========================  =====  =====  ==============================================
 
 A band entry of channel c is transferred at an edge where ``band_valid`` and
-``band_ready[c]`` are high and ``band_channel`` is c.
+``band_ready[c]`` are high and ``band_channel`` is c. Both channels share one
+valid, so the sender must offer an entry of channel c only while
+``band_ready[c]`` is high, and may withdraw it when that ready falls. Otherwise a
+stalled channel would block the other. The decided port has one buffer for both
+channels, in arrival order, so a decided vector that waits for its region also
+holds back the next one behind it.
 
 2.4 East side
 -------------
