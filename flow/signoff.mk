@@ -1,0 +1,34 @@
+# ============================================================================
+# signoff.mk -- sign-off runs and the project's own checks
+# ============================================================================
+
+SIGNOFF_CONFIG := signoff/cleome_mvr.toml
+SIGNOFF        := signoff run $(SIGNOFF_CONFIG) -j $(THREADS)
+
+.PHONY: ci-function ci-early check-floorplan check-floorplan-fault
+
+# ---- Function ----------------------------------------------------------------
+ci-function:
+	$(SIGNOFF) --only lock,design,bench,mutants --out build/signoff/ci_function
+
+# ---- Constraints and taps on the placed design -------------------------------
+ci-early: global_place
+	$(SIGNOFF) --early $(BUILD)/4_1_global_place.odb --out build/signoff/ci_early
+
+# ---- Floorplan and scan targets ----------------------------------------------
+check-floorplan: global_place
+	FLOORPLAN_REPORT=$(REPORTS)/floorplan.txt PLACED_DB=$(BUILD)/4_1_global_place.odb \
+	  $(OPENROAD) scripts/check_floorplan.tcl
+
+# The check must fail on a database with one port moved to the wrong side
+check-floorplan-fault: global_place
+	@mkdir -p build/faults
+	PLACED_DB=$(BUILD)/4_1_global_place.odb FAULT_DB=build/faults/wrong_pin.odb \
+	  $(OPENROAD) tests/faults/move_result_pin.tcl > build/faults/wrong_pin.log 2>&1
+	@if FLOORPLAN_REPORT=$(REPORTS)/floorplan.txt PLACED_DB=build/faults/wrong_pin.odb \
+	  $(OPENROAD) scripts/check_floorplan.tcl > build/faults/check_floorplan.log 2>&1; then \
+	  echo "check_floorplan passed a database with a misplaced pin"; exit 1; \
+	else \
+	  grep -q "pin result_valid on the" build/faults/check_floorplan.log && \
+	  echo "check_floorplan fails on a misplaced pin, as it must"; \
+	fi
