@@ -126,9 +126,12 @@ place:        $(BUILD)/4_place.odb
 # ---- Continuous integration --------------------------------------------------
 ci-flow: global_place
 
-ci: ci-flow
+# Function first, since it is the quickest to fail
+ci: ci-function ci-flow ci-early check-floorplan check-floorplan-fault
 
 clean-flow:
 	rm -rf $(BUILD)
 
 FORCE:
+
+include flow/signoff.mk
