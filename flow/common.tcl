@@ -37,9 +37,9 @@ proc read_constraints {} {
   tee -variable sdc_text -quiet [list read_sdc $::env(FLOW_SDC)]
   puts $sdc_text
   set unmatched [regexp -all -inline -line \
-    {^.*\[WARNING STA-[0-9]+\].*(not found|no valid objects|matches no|match no).*$} $sdc_text]
+    {^.*\[WARNING STA-[0-9]+\].*(?:not found|no valid objects|matches no|match no).*$} $sdc_text]
   if {[llength $unmatched] > 0} {
-    error "$::env(FLOW_SDC): [llength $unmatched] constraint(s) match nothing"
+    error "$::env(FLOW_SDC): [llength $unmatched] warning(s) of objects that match nothing"
   }
 
   # OCV, with twice the margin on the typical-only SRAM views

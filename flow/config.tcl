@@ -67,11 +67,6 @@ set channel_width     10.0
 set macro_halo        1.0
 set tap_distance      25
 
-# ---- Placement ---------------------------------------------------------------
-# Target density is the floorplan's cap on any region's cells
-set place_density  0.55
-set tie_separation 5.0
-
 # ---- Pins --------------------------------------------------------------------
 set pin_layer_horizontal M4
 set pin_layer_vertical   M5

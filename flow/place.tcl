@@ -24,7 +24,9 @@ write_db $results/4_place.odb
 estimate_parasitics -placement
 report_tns > $reports/place_tns.txt
 report_wns > $reports/place_wns.txt
-report_checks -path_delay max -group_path_count 10 -format full_clock_expanded \
+report_checks -path_delay max -group_path_count 10 -sort_by_slack -format end \
+  > $reports/place_endpoints.txt
+report_checks -path_delay max -group_path_count 10 -sort_by_slack -format full_clock_expanded \
   -fields {slew capacitance fanout} > $reports/place_paths.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/place_electrical.txt
 
