@@ -74,6 +74,7 @@ FLOORPLAN_INPUTS := $(BUILD)/1_synth.v $(SDC_FILES) flow/floorplan.tcl $(FLOW_TC
 SCAN_INPUTS      := $(BUILD)/2_floorplan.odb flow/scan.tcl $(FLOW_TCL)
 PDN_INPUTS       := $(BUILD)/3_1_scan.odb flow/pdn.tcl $(FLOW_TCL)
 GLOBAL_INPUTS    := $(BUILD)/3_2_pdn.odb $(SDC_FILES) flow/global_place.tcl $(FLOW_TCL)
+CHAINS_INPUTS    := $(BUILD)/4_1_global_place.odb flow/scan_chains.tcl $(FLOW_TCL)
 PLACE_INPUTS     := $(BUILD)/4_1_global_place.odb $(SDC_FILES) flow/place.tcl flow/picture.tcl $(FLOW_TCL)
 
 SETTINGS := DESIGN_TOP=$(DESIGN_TOP) PLATFORM_DIR=$(PLATFORM_DIR)
@@ -92,6 +93,9 @@ $(STAMPS)/pdn.sha: $(PDN_INPUTS) FORCE
 
 $(STAMPS)/global_place.sha: $(GLOBAL_INPUTS) FORCE
 	@scripts/stamp $@ $(GLOBAL_INPUTS) -- $(SETTINGS)
+
+$(STAMPS)/scan_chains.sha: $(CHAINS_INPUTS) FORCE
+	@scripts/stamp $@ $(CHAINS_INPUTS) -- $(SETTINGS)
 
 $(STAMPS)/place.sha: $(PLACE_INPUTS) FORCE
 	@scripts/stamp $@ $(PLACE_INPUTS) -- $(SETTINGS)
@@ -112,15 +116,19 @@ $(BUILD)/3_2_pdn.odb: $(STAMPS)/pdn.sha
 $(BUILD)/4_1_global_place.odb: $(STAMPS)/global_place.sha
 	$(call run_stage,4_1_global_place,$(OPENROAD) flow/global_place.tcl)
 
+$(BUILD)/4_2_scan_chains.odb: $(STAMPS)/scan_chains.sha
+	$(call run_stage,4_2_scan_chains,$(OPENROAD) flow/scan_chains.tcl)
+
 $(BUILD)/4_place.odb: $(STAMPS)/place.sha
 	$(call run_stage,4_place,$(OPENROAD) flow/place.tcl)
 
-.PHONY: synth floorplan scan pdn global_place place ci-flow ci clean-flow FORCE
+.PHONY: synth floorplan scan pdn global_place scan_chains place ci-flow ci clean-flow FORCE
 synth:        $(BUILD)/1_synth.v
 floorplan:    $(BUILD)/2_floorplan.odb
 scan:         $(BUILD)/3_1_scan.odb
 pdn:          $(BUILD)/3_2_pdn.odb
 global_place: $(BUILD)/4_1_global_place.odb
+scan_chains:  $(BUILD)/4_2_scan_chains.odb
 place:        $(BUILD)/4_place.odb
 
 # ---- Continuous integration --------------------------------------------------
