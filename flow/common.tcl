@@ -31,15 +31,18 @@ proc open_stage {database} {
 # ---- Constraints -------------------------------------------------------------
 # A constraint that names a port, pin, cell or net that does not exist is an
 # error here, not the warning that the timer gives.
-proc read_constraints {} {
+proc read_constraints {{sdc ""}} {
   global dont_use_cells macro_masters platform_dir
 
-  tee -variable sdc_text -quiet [list read_sdc $::env(FLOW_SDC)]
+  if {$sdc eq ""} {
+    set sdc $::env(FLOW_SDC)
+  }
+  tee -variable sdc_text -quiet [list read_sdc $sdc]
   puts $sdc_text
   set unmatched [regexp -all -inline -line \
     {^.*\[WARNING STA-[0-9]+\].*(?:not found|no valid objects|matches no|match no).*$} $sdc_text]
   if {[llength $unmatched] > 0} {
-    error "$::env(FLOW_SDC): [llength $unmatched] warning(s) of objects that match nothing"
+    error "$sdc: [llength $unmatched] warning(s) of objects that match nothing"
   }
 
   # OCV, with twice the margin on the typical-only SRAM views
