@@ -81,11 +81,11 @@ module cleome_mvr_tb;
   // ==========================================================================
   // Constants
   // ==========================================================================
-  localparam int RESULT_LATENCY   = 11;
-  localparam int SEARCH_CYCLES    = 2048 / mvr_pkg::POSITIONS_PER_CYCLE;
-  localparam int WINDOW_BEATS     = 46;
-  localparam int MAX_ERRORS       = 20;
-  localparam int STATUS_DELAY     = 30;
+  localparam int RESULT_LATENCY = 11;
+  localparam int SEARCH_CYCLES  = 2048 / mvr_pkg::POSITIONS_PER_CYCLE;
+  localparam int WINDOW_BEATS   = 46;
+  localparam int MAX_ERRORS     = 20;
+  localparam int STATUS_DELAY   = 30;
 
   localparam logic [11:0] ADDRESS_ID     = 12'h000;
   localparam logic [11:0] ADDRESS_STATUS = 12'h004;
@@ -100,12 +100,12 @@ module cleome_mvr_tb;
 
   localparam logic [31:0] ID_VALUE = 32'h4D56_5201;
 
-  localparam int STATUS_IDLE       = 0;
-  localparam int STATUS_LATE       = 1;
-  localparam int STATUS_UNEXPECTED = 2;
-  localparam int STATUS_BIST_ACTIVE = 3;
-  localparam int STATUS_BIST_DONE  = 4;
-  localparam int STATUS_BIST_FAIL  = 5;
+  localparam int STATUS_IDLE         = 0;
+  localparam int STATUS_LATE         = 1;
+  localparam int STATUS_UNEXPECTED   = 2;
+  localparam int STATUS_BIST_ACTIVE  = 3;
+  localparam int STATUS_BIST_DONE    = 4;
+  localparam int STATUS_BIST_FAIL    = 5;
   localparam int STATUS_BIST_REFUSED = 6;
 
   // ==========================================================================
@@ -143,7 +143,6 @@ module cleome_mvr_tb;
     int          channel;
     logic [63:0] data;
     longint      release_cycle;
-    bit          unexpected;
   } decided_beat_t;
 
   typedef struct {
@@ -305,13 +304,11 @@ module cleome_mvr_tb;
   bit     unexpected_sent = 1'b0;
   longint results_taken   = 0;
   longint fetches_taken   = 0;
-  longint last_progress   = 0;
 
   realtime apb_free_time = -1.0;
 
   // APB reset sweep bookkeeping, in core cycles
   longint sweep_apb_reset_cycle = -1;
-  longint sweep_region_cycle    = -1;
 
   // Loop bounds are variables, not parameters, because Verilator unrolls
   // loops with constant bounds.
@@ -518,7 +515,7 @@ module cleome_mvr_tb;
   endtask
 
   function automatic void push_decided(int channel, entry_t entry, int delay, bit unexpected);
-    decided_queue.push_back('{channel, pack_entry(entry), cycle + delay, unexpected});
+    decided_queue.push_back('{channel, pack_entry(entry), cycle + delay});
     if (unexpected)
       unexpected_sent = 1'b1;
   endfunction
@@ -526,8 +523,7 @@ module cleome_mvr_tb;
   // ==========================================================================
   // Core reset handling
   // ==========================================================================
-  int     core_reset_edges = 1;
-  longint core_release_cycle = 0;
+  int core_reset_edges = 1;
 
   always @(posedge core_clk) begin
     if (!core_rst_n)
@@ -565,12 +561,12 @@ module cleome_mvr_tb;
     repeat (length)
       @(posedge core_clk);
     @(negedge core_clk);
-    core_rst_n         = 1'b1;
-    core_release_cycle = cycle;
+    core_rst_n = 1'b1;
   endtask
 
   task automatic apb_reset(int length);
-    @(negedge apb_clk);
+    if ($realtime != apb_free_time)
+      @(negedge apb_clk);
     apb_rst_n = 1'b0;
     sweep_apb_reset_cycle = cycle;
     commit_pending[0] = 1'b0;
@@ -841,7 +837,6 @@ module cleome_mvr_tb;
         if (fetch_ready) begin
           fetch_presented = 1'b0;
           fetches_taken++;
-          last_progress = cycle;
           check_fetch();
         end
       end else if (fetch_presented) begin
@@ -987,7 +982,6 @@ module cleome_mvr_tb;
           result_presented     = 1'b0;
           last_result_transfer = cycle;
           results_taken++;
-          last_progress = cycle;
           check_result();
         end
       end else if (result_presented) begin
@@ -1256,7 +1250,6 @@ module cleome_mvr_tb;
     apb_rst_n = 1'b1;
     @(negedge core_clk);
     core_rst_n = 1'b1;
-    core_release_cycle = cycle;
     expect_ports_up("power-up");
     repeat (3)
       @(posedge apb_clk);
@@ -1395,9 +1388,11 @@ module cleome_mvr_tb;
     bank[0].reference_poc = '{8, 9, 4, -300, 0, 0};
     bank[0].reference_long_term = '{1'b0, 1'b0, 1'b1, 1'b0, 1'b0, 1'b0};
 
-    // Channel 1: current 10, targets 8, 10 long-term, 11 and 1000
-    bank[1] = make_bank(10, 12, 4, 24);
-    bank[1].reference_poc = '{8, 10, 11, 1000, 0, 0};
+    // Channel 1: current 10, targets 8, 10 long-term, 11, 1000 and -66. At a
+    // distance of 76 the scale factor is 257, so a Col vector scaled where it
+    // should not be moves by a sample.
+    bank[1] = make_bank(10, 12, 5, 24);
+    bank[1].reference_poc = '{8, 10, 11, 1000, -66, 0};
     bank[1].reference_long_term = '{1'b0, 1'b1, 1'b0, 1'b0, 1'b0, 1'b0};
 
     active_bank = bank;
@@ -1409,7 +1404,7 @@ module cleome_mvr_tb;
     band_map[0][0][1] = make_entry(100, -50, 5, 1'b0, 1'b0);
     band_map[0][0][2] = make_entry(-33, 17, 4, 1'b1, 1'b1);
     band_map[0][0][3] = make_entry(7, -9, 9, 1'b1, 1'b0);
-    band_map[0][1][0] = make_entry(16, 16, 7, 1'b1, 1'b0);
+    band_map[0][1][0] = make_entry(1000, -600, 7, 1'b1, 1'b0);
     band_map[0][1][1] = make_entry(30000, -30000, 7, 1'b1, 1'b0);
     band_map[0][1][2] = make_entry(-64, 48, 2, 1'b1, 1'b1);
     push_band(0, 0, 1);
@@ -1418,6 +1413,8 @@ module cleome_mvr_tb;
     band_map[1][0][0] = make_entry(-18, 6, 10, 1'b1, 1'b1);
     band_map[1][0][1] = make_entry(52, 12, 13, 1'b1, 1'b0);
     band_map[1][0][2] = make_entry(64, -64, -1000, 1'b1, 1'b0);
+    band_map[1][0][3] = make_entry(1000, 600, -64, 1'b1, 1'b0);
+    band_map[1][1][0] = make_entry(1000, -1000, 7, 1'b1, 1'b0);
     band_map[1][1][1] = make_entry(-20, 36, 6, 1'b1, 1'b0);
     push_band(1, 0, 1);
 
@@ -1429,7 +1426,8 @@ module cleome_mvr_tb;
     set_decided(0, 2, 0, make_entry(4, 0, 9, 1'b1, 1'b0));
     set_decided(1, 2, 0, intra_entry());
     set_decided(0, 3, 0, make_entry(20, 8, 2, 1'b1, 1'b1));
-    wait_room(0);
+    set_decided(1, 3, 0, random_entry(1, 100, 0));
+    wait_room(1);
     set_decided(1, 0, 1, make_entry(6, -2, 9, 1'b1, 1'b0));
     wait_room(0);
     set_decided(0, 0, 1, make_entry(4, 0, 8, 1'b1, 1'b0));
@@ -1623,8 +1621,9 @@ module cleome_mvr_tb;
     push_band(0, 0, 0, 0, 0);
   endtask
 
-  task automatic sweep_current(int step);
-    apb_write(channel_address(0, OFFSET_CURRENT), (step % 2 == 0) ? 32'd104 : 32'd100);
+  // The new bank always differs from the one in use, so every step can tell them apart
+  task automatic sweep_current();
+    apb_write(channel_address(0, OFFSET_CURRENT), (active_bank[0].current_poc == 100) ? 32'd104 : 32'd100);
   endtask
 
   task automatic run_reset_both();
@@ -1704,7 +1703,7 @@ module cleome_mvr_tb;
     for (int step = 0; step < 64; step++) begin
       core_reset(16);
       sweep_field();
-      sweep_current(step);
+      sweep_current();
       fork
         begin
           commit(0);
@@ -1734,7 +1733,7 @@ module cleome_mvr_tb;
     for (int step = 0; step < 8; step++) begin
       core_reset(16);
       sweep_field();
-      sweep_current(step + 1);
+      sweep_current();
       sweep_apb_reset_cycle = -1;
       commit(0);
       send_region(default_plan(0, 0, 0, 1'b1), 1'b1);
@@ -1752,7 +1751,7 @@ module cleome_mvr_tb;
     sweep_apb_reset_cycle = -1;
     core_reset(16);
     sweep_field();
-    sweep_current(active_bank[0].current_poc == 100 ? 0 : 1);
+    sweep_current();
     commit(0);
     apb_reset(4);
     sweep_apb_reset_cycle = -1;
