@@ -2,7 +2,7 @@
 # place.tcl -- repair, legalisation and placement reports
 # ============================================================================
 source [file dirname [info script]]/common.tcl
-open_stage $results/4_1_global_place.odb
+open_stage $results/4_2_scan_chains.odb
 read_constraints
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 estimate_parasitics -placement
