@@ -133,6 +133,30 @@ global_place: $(BUILD)/4_1_global_place.odb
 scan_chains:  $(BUILD)/4_2_scan_chains.odb
 place:        $(BUILD)/4_place.odb
 
+# ---- Scan checks -------------------------------------------------------------
+SCAN_DB := $(BUILD)/4_2_scan_chains.odb
+
+.PHONY: check-scan check-scan-fault
+
+check-scan: scan_chains
+	SCAN_DB=$(SCAN_DB) $(OPENROAD) scripts/check_scan_chains.tcl
+
+# The check must fail on a flop moved into another group's chain and on a
+# chain cut open
+check-scan-fault: scan_chains
+	@mkdir -p build/faults
+	@for fault in move cut; do \
+	  SCAN_DB=$(SCAN_DB) FAULT=$$fault FAULT_DB=build/faults/scan_$$fault.odb \
+	    $(OPENROAD) tests/scan/break_chain.tcl > build/faults/scan_$$fault.log 2>&1 || exit 1; \
+	  if SCAN_DB=build/faults/scan_$$fault.odb $(OPENROAD) scripts/check_scan_chains.tcl \
+	    > build/faults/check_scan_$$fault.log 2>&1; then \
+	    echo "check_scan_chains passed the $$fault fault"; exit 1; \
+	  fi; \
+	  grep -q "^SCAN CHAINS FAIL" build/faults/check_scan_$$fault.log || \
+	    { echo "check_scan_chains gave no verdict on the $$fault fault"; exit 1; }; \
+	  echo "check_scan_chains fails on the $$fault fault, as it must"; \
+	done
+
 # ---- Continuous integration --------------------------------------------------
 ci-flow: global_place
 

@@ -436,7 +436,7 @@ for {set g 0} {$g < $group_count} {incr g} {
   }
 
   set scan_enable($g) [odb::dbNet_create $block scan_enable_group$g]
-  set gate [odb::dbInst_create $block $and_master scan_enable_group$g]
+  set gate [odb::dbInst_create $block $and_master scan_enable_gate$g]
   [$gate findITerm A] connect $enable
   [$gate findITerm B] connect $test_mode_net
   [$gate findITerm Y] connect $scan_enable($g)
@@ -581,34 +581,32 @@ close $report
 puts [exec cat $reports/scan_chains.txt]
 
 # ---- Chain definition --------------------------------------------------------
-# Polarity is that of the bit a flop holds against the bit shifted in at
-# test_si, which alternates along the chain.
 set definition [open $results/scan_chains.txt w]
-puts $definition "# Scan chain and shift group definition of $::env(DESIGN_TOP)"
-puts $definition "# test_mode = 1 in shift and capture; test_se = 1 shifts, registered per group"
-puts $definition "# Polarity: + the flop holds the test_si bit, - it holds the inverse"
+puts $definition "# Scan chains and shift groups of $::env(DESIGN_TOP)"
+puts $definition "# Shift with test_mode 1 and test_se 1; test_se is registered once per group."
+puts $definition "# Polarity + means that the flop holds the bit shifted in at scan_in, - its inverse."
 puts $definition ""
-puts $definition [format "%-12s %-8s %-16s %s" group clock scan_enable chains]
+puts $definition [format "%-6s %-12s %-54s %s" group shift_clock scan_enable_register chains]
 for {set g 0} {$g < $group_count} {incr g} {
   set group_chains {}
   for {set i 0} {$i < $chains_per_group} {incr i} {
     lappend group_chains [expr {$g * $chains_per_group + $i}]
   }
-  puts $definition [format "%-12s %-8s %-16s %s" $g shift_clk$g \
+  puts $definition [format "%-6s %-12s %-54s %s" $g shift_clk$g \
     "u_shift_clock_divider.g_enable\[$g\].enable_register_reg" $group_chains]
 }
 for {set k 0} {$k < $chain_count} {incr k} {
   set length [llength $chain($k)]
   puts $definition ""
-  puts $definition [format "%-12s %d" chain $k]
-  puts $definition [format "%-12s %s" scan_in "test_si\[$k\]"]
-  puts $definition [format "%-12s %s" scan_out "test_so\[$k\]"]
-  puts $definition [format "%-12s %s" clock shift_clk[expr {$k / $chains_per_group}]]
-  puts $definition [format "%-12s %d" length $length]
-  puts $definition [format "%-12s %s" scan_out_polarity [expr {$length % 2 ? "-" : "+"}]]
+  puts $definition [format "%-18s %d" chain $k]
+  puts $definition [format "%-18s %s" scan_in "test_si\[$k\]"]
+  puts $definition [format "%-18s %s" scan_out "test_so\[$k\]"]
+  puts $definition [format "%-18s %s" shift_clock shift_clk[expr {$k / $chains_per_group}]]
+  puts $definition [format "%-18s %d" length $length]
+  puts $definition [format "%-18s %s" scan_out_polarity [expr {$length % 2 ? "-" : "+"}]]
   set position 1
   foreach flop $chain($k) {
-    puts $definition [format "%6d %s %s" $position [expr {$position % 2 ? "+" : "-"}] [flop_name $flop]]
+    puts $definition [format "%6d  %s  %s" $position [expr {$position % 2 ? "+" : "-"}] [flop_name $flop]]
     incr position
   }
 }
