@@ -867,7 +867,6 @@ module cleome_mvr_tb;
   longint result_times   [$];
   int     result_channels [$];
   int     latency_max          = 0;
-  int     latency_count        = 0;
   int     late_lengths   [$];
   longint late_from            = -1;
   longint late_to              = -1;
@@ -964,7 +963,6 @@ module cleome_mvr_tb;
                                cycle - due, RESULT_LATENCY));
               if (int'(cycle - due) > latency_max)
                 latency_max = int'(cycle - due);
-              latency_count++;
             end else if (cycle <= last_result_transfer) begin
               fail("waiting result presented before the held one was taken");
             end
