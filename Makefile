@@ -136,7 +136,7 @@ place:        $(BUILD)/4_place.odb
 # ---- Scan checks -------------------------------------------------------------
 SCAN_DB := $(BUILD)/4_2_scan_chains.odb
 
-.PHONY: check-scan check-scan-fault
+.PHONY: check-scan check-scan-fault check-scan-shift
 
 check-scan: scan_chains
 	SCAN_DB=$(SCAN_DB) $(OPENROAD) scripts/check_scan_chains.tcl
@@ -156,6 +156,10 @@ check-scan-fault: scan_chains
 	    { echo "check_scan_chains gave no verdict on the $$fault fault"; exit 1; }; \
 	  echo "check_scan_chains fails on the $$fault fault, as it must"; \
 	done
+
+check-scan-shift: scan_chains
+	SCAN_DB=$(SCAN_DB) CHAIN_TABLE=$(BUILD)/scan_chains.txt OUT=$(BUILD)/scan_shift \
+	  scripts/check_scan_shift.sh
 
 # ---- Continuous integration --------------------------------------------------
 ci-flow: global_place

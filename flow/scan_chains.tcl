@@ -28,7 +28,7 @@ proc find_port_net {name} {
   return [$bterm getNet]
 }
 
-# Input pins on a net, with their instance and pin name
+# Input pins on a net
 proc net_loads {net} {
   set loads {}
   foreach iterm [$net getITerms] {
