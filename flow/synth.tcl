@@ -19,8 +19,8 @@ read_slang --top $top --ignore-assertions {*}$::env(RTL_FILES)
 hierarchy -check -top $top
 
 # ---- Generic synthesis -------------------------------------------------------
-# Adders get a Kogge-Stone carry tree; ABC maps everything else once, at the
-# end, against the clock.
+# Adders get a Kogge-Stone carry tree. ABC maps the rest once, at the end,
+# for the clock period.
 synth -top $top -flatten -noabc -booth -extra-map +/choices/kogge-stone.v
 opt_clean -purge
 
@@ -28,16 +28,16 @@ opt_clean -purge
 # Turn reset-over-enable registers into enable-over-reset ones (the enable
 # becomes en | reset), or clockgate leaves them ungated. opt_merge and
 # opt_clean then give each enable one net, because clockgate compares nets
-# by name and would otherwise place one gate per bit.
+# by name and would otherwise place one gate per bit. An inferred
+# asynchronous reset stops synthesis here, since only the reset
+# synchronizers may have one and they are kit cells.
 dfflegalize \
   -cell {$_DFF_P_} 01 \
   -cell {$_DFFE_PP_} 01 \
   -cell {$_SDFF_PN0_} 01 \
   -cell {$_SDFF_PN1_} 01 \
   -cell {$_SDFFCE_PN0P_} 01 \
-  -cell {$_SDFFCE_PN1P_} 01 \
-  -cell {$_DFF_PN0_} 01 \
-  -cell {$_DFF_PN1_} 01
+  -cell {$_SDFFCE_PN1P_} 01
 opt_merge
 opt_clean
 
@@ -60,7 +60,7 @@ opt -purge
 set constraints $results/abc.constr
 set channel [open $constraints w]
 puts $channel "set_driving_cell [lindex $buffer_cell 0]"
-puts $channel "set_load 3.9"
+puts $channel "set_load 3.9" ;# four BUFx2 inputs
 close $channel
 
 set liberty_args {}
