@@ -429,11 +429,13 @@ the requests changes at every core reset.
 
 ``scan_clk`` is divided by four into ``shift_clk0`` to ``shift_clk3``, whose
 rising edges are 1.25 ns apart, in that order. The divider is held while
-``test_mode`` is 0. After ``test_mode`` rises, ``shift_clk3`` rises at the first
+``test_mode`` is 0, whether or not ``scan_clk`` runs then. After ``test_mode`` rises, ``shift_clk3`` rises at the first
 rising edge of ``scan_clk`` and ``shift_clk0`` at the second, and the order then
 repeats every four edges. ``test_phase`` is registered on ``scan_clk`` and
 toggles at each edge that raises ``shift_clk0``, so a tester can find the phase.
-It is 0 while ``test_mode`` is 0.
+It is 0 while ``test_mode`` is 0. Its first value after ``test_mode`` rises is 0
+only if ``scan_clk`` ran while ``test_mode`` was low, and it toggles in either
+case.
 
 Each shift clock drives four of the 16 chains. ``test_si[k]`` and ``test_so[k]``
 belong to chain k, and chain k shifts on ``shift_clk`` k div 4. ``test_se`` is

@@ -16,17 +16,25 @@ module mvr_shift_clock_divider (
   localparam logic [3:0] RING_START = 4'b0110;
 
   logic [3:0] ring;
+  logic [3:0] ring_next_n;
   logic [3:0] enable_chain;
   logic [3:0] scan_enable;
   logic       phase;
 
   // ---- Divider ring -----------------------------------------------------------
-  always_ff @(posedge scan_clk) begin
-    if (!test_mode) begin
-      ring <= RING_START;
-    end else begin
-      ring <= {ring[2:0], ring[3]};
-    end
+  // The ring is preset from test_mode itself, because scan_clk may be stopped
+  // while test_mode is low and a synchronous load would then never happen.
+  // The cells keep QN, so each ring bit is a QN and each D is inverted.
+  assign ring_next_n = ~{ring[2:0], ring[3]};
+
+  for (genvar g = 0; g < 4; g++) begin : g_ring
+    DFFASRHQNx1_ASAP7_75t_SL u_flop (
+      .CLK    (scan_clk),
+      .D      (ring_next_n[g]),
+      .RESETN (RING_START[g] ? test_mode : 1'b1),
+      .SETN   (RING_START[g] ? 1'b1 : test_mode),
+      .QN     (ring[g])
+    );
   end
 
   for (genvar g = 0; g < 4; g++) begin : g_clock
