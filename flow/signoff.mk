@@ -32,3 +32,19 @@ check-floorplan-fault: global_place
 	  grep -q "pin result_valid on the" build/faults/check_floorplan.log && \
 	  echo "check_floorplan fails on a misplaced pin, as it must"; \
 	fi
+
+# ---- Cells of the layout -----------------------------------------------------
+.PHONY: check-cells check-cells-fault
+check-cells: $(BUILD)/6_final.odb
+	CELLS_DB=$(BUILD)/6_final.odb $(OPENROAD) scripts/check_cells.tcl
+
+# The check must fail when the SLVT limit is below the design's share
+check-cells-fault: place
+	@mkdir -p build/faults
+	@if CELLS_DB=$(BUILD)/4_place.odb SLVT_LIMIT=0.5 $(OPENROAD) scripts/check_cells.tcl \
+	  > build/faults/check_cells.log 2>&1; then \
+	  echo "check_cells passed an SLVT limit of 0.5%"; exit 1; \
+	else \
+	  grep -q "SLVT share over its limit" build/faults/check_cells.log && \
+	  echo "check_cells fails on an SLVT share over its limit, as it must"; \
+	fi
