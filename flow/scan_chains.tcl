@@ -93,6 +93,11 @@ for {set g 0} {$g < $group_count} {incr g} {
 }
 set apb_mux   [find_inst u_apb_clock_mux.u_cell]
 set apb_clock [[$apb_mux findITerm Y] getNet]
+for {set g 0} {$g < $group_count} {incr g} {
+  if {$shift_clock($g) eq [[$apb_mux findITerm B1] getNet]} {
+    set apb_rtl_group $g
+  }
+}
 
 # ---- Scan flops --------------------------------------------------------------
 set flops {}
@@ -123,6 +128,7 @@ foreach inst [$block getInsts] {
     if {[info exists x($load)] && [[$iterm getMTerm] getName] eq "CLK"} {
       set gate_of($load) $inst
       set is_apb($load) [expr {$source eq $apb_clock}]
+      set rtl_group($load) [expr {$is_apb($load) ? $apb_rtl_group : $clock_group([$source getName])}]
     }
   }
 }
@@ -134,7 +140,10 @@ foreach flop $flops {
   set net [[$flop findITerm CLK] getNet]
   if {$net eq $apb_clock} {
     set is_apb($flop) 1
-  } elseif {![info exists clock_group([$net getName])]} {
+    set rtl_group($flop) $apb_rtl_group
+  } elseif {[info exists clock_group([$net getName])]} {
+    set rtl_group($flop) $clock_group([$net getName])
+  } else {
     error "scan flop [$flop getName] is clocked by [$net getName]"
   }
 }
@@ -218,17 +227,56 @@ proc split_by_location {items sizes} {
     [split_by_location [lrange $sorted $cut end] $second_sizes]]
 }
 
-set sizes {}
+proc permutations {items} {
+  if {[llength $items] <= 1} {
+    return [list $items]
+  }
+  set result {}
+  foreach item $items {
+    foreach rest [permutations [lsearch -all -inline -not -exact $items $item]] {
+      lappend result [concat [list $item] $rest]
+    }
+  }
+  return $result
+}
+
+# The regions are numbered so that each keeps most of the flops of its RTL
+# group. The macros stay on their RTL group's clock, so they then lie in
+# their own group's region.
+set groups {}
+set sizes  {}
 for {set g 0} {$g < $group_count} {incr g} {
+  lappend groups $g
   lappend sizes $group_size($g)
 }
-set g 0
+set region 0
 foreach part [split_by_location $flops $sizes] {
+  for {set g 0} {$g < $group_count} {incr g} {
+    set kept($region,$g) 0
+  }
+  foreach flop $part {
+    incr kept($region,$rtl_group($flop))
+  }
+  incr region
+}
+set best_kept -1
+foreach order [permutations $groups] {
+  set count 0
+  for {set region 0} {$region < $group_count} {incr region} {
+    incr count $kept($region,[lindex $order $region])
+  }
+  if {$count > $best_kept} {
+    set best_kept $count
+    set region_groups $order
+  }
+}
+
+set sizes [lmap g $region_groups {set group_size($g)}]
+foreach part [split_by_location $flops $sizes] g $region_groups {
   set members($g) $part
   foreach flop $part {
     set group_of($flop) $g
   }
-  incr g
 }
 
 # ---- APB cluster -------------------------------------------------------------
@@ -560,6 +608,7 @@ set report [open $reports/scan_chains.txt w]
 puts $report [format "%-34s %8d" "Scan flops" $flop_total]
 puts $report [format "%-34s %8d" "APB flops (group $apb_group)" [llength $apb_flops]]
 puts $report [format "%-34s %8d" "APB flops exchanged into group" $apb_exchanged]
+puts $report [format "%-34s %8d" "Flops kept in their RTL group" $best_kept]
 puts $report [format "%-34s %8d" "Clock gates" [llength $gates]]
 puts $report [format "%-34s %8d" "Clock gates split across groups" $split_gates]
 puts $report [format "%-34s %8d" "Clock gate copies added" $clone_count]
