@@ -19,6 +19,7 @@ RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("des
 else
 RTL_FILES := \
   rtl/mvr_pkg.sv \
+  rtl/mvr_clock_buffer.sv \
   rtl/mvr_clock_gate.sv \
   rtl/mvr_clock_mux.sv \
   rtl/mvr_synchronizer.sv \
