@@ -13,3 +13,4 @@ source $constraints_dir/environment.tcl
 # ---- Ports -------------------------------------------------------------------
 source /opt/signoff/sdc.tcl
 source $constraints_dir/ports_test.tcl
+source $constraints_dir/ports_scan_function.tcl

@@ -20,6 +20,9 @@ source $constraints_dir/environment.tcl
 source /opt/signoff/sdc.tcl
 source $constraints_dir/ports_func.tcl
 source $constraints_dir/ports_test.tcl
+# Function ports keep only their function budgets here. Their scan-mode
+# budgets, on one shift clock each, cannot hold for flops that the chains
+# spread over four staggered groups, and repair would only upsize for them.
 source $constraints_dir/resets.tcl
 
 # ---- Static test control -----------------------------------------------------
