@@ -9,7 +9,7 @@ SIGNOFF        := signoff run $(SIGNOFF_CONFIG) -j $(THREADS)
 
 # ---- Function ----------------------------------------------------------------
 ci-function:
-	$(SIGNOFF) --only lock,design,bench,mutants --out build/signoff/ci_function
+	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff/ci_function
 
 # ---- Constraints and taps on the placed design -------------------------------
 ci-early: global_place
