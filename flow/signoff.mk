@@ -48,3 +48,24 @@ check-cells-fault: place
 	  grep -q "SLVT share over its limit" build/faults/check_cells.log && \
 	  echo "check_cells fails on an SLVT share over its limit, as it must"; \
 	fi
+
+# ---- Detailed placement against the floorplan --------------------------------
+.PHONY: check-floorplan-placed
+check-floorplan-placed: place
+	FLOORPLAN_REPORT=$(REPORTS)/floorplan.txt PLACED_DB=$(BUILD)/4_place.odb PLACED_STAGE=detailed \
+	  $(OPENROAD) scripts/check_floorplan.tcl
+
+# ---- Release -----------------------------------------------------------------
+# Every stage to the hand-off views, the whole sign-off run, then each of the
+# project's own checks; every one runs, and any failure fails the target.
+OWN_CHECKS := check-floorplan-placed check-floorplan-fault check-scan check-scan-fault \
+              check-scan-shift check-clock check-clock-fault check-cells check-cells-fault
+
+.PHONY: signoff
+signoff: views
+	@status=0; \
+	$(SIGNOFF) --out build/signoff/cleome_mvr || status=1; \
+	for check in $(OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check || { echo "FAILED $$check"; status=1; }; \
+	done; \
+	exit $$status
