@@ -173,7 +173,11 @@ launch. Each case is timed by the generated clocks and none is excepted.
 The outline is a 1.3:1 rectangle, long east-west, sized so that the cells of the
 scan-inserted netlist and the macros fill 53% of the core. With ASAP7 areas
 (about 6,800 um2 of cells and 4,900 um2 of macros at plan) the core comes to
-about 170 x 130 um. The measured figure of each run is in the run table.
+about 170 x 130 um. At RTL freeze the scan netlist holds 7,611 um2 of cells and
+the macros 4,916 um2, so the core is fixed at 175.50 x 135.00 um (23,692 um2)
+inside a die of 179.82 x 139.32 um (25,053 um2). The RTL was frozen at commit
+dcfc3c6, and a later RTL change needs a reason from a report, a review or a
+failing test.
 
 The engines and their banks hold two thirds of the cells, so they take the
 western 60% of the width, and the smaller units take the east. The regions of
