@@ -83,7 +83,13 @@ module scan_shift_tb;
     .apb_pslverr        ()
   );
 
-  always #0.625 scan_clk = !scan_clk;
+  // scan_clk stops low when scan_clk_run falls
+  bit scan_clk_run = 1'b1;
+  always #0.625 begin
+    if (scan_clk_run || scan_clk) begin
+      scan_clk = !scan_clk;
+    end
+  end
 
   // ---- Patterns ----------------------------------------------------------------
   function automatic logic pattern_bit(int chain, int index, int run);
@@ -103,7 +109,7 @@ module scan_shift_tb;
   endfunction
 
   int edge_count;
-  always @(posedge scan_clk) begin
+  always @(posedge scan_clk or negedge test_mode) begin
     if (test_mode) begin
       edge_count++;
     end else begin
@@ -157,10 +163,11 @@ module scan_shift_tb;
     end
   end
 
-  // test_phase must toggle exactly at the edges that raise shift_clk0
+  // test_phase must toggle exactly at the edges that raise shift_clk0. Its
+  // value before edge 2 is free when scan_clk was stopped with test_mode low.
   always @(negedge scan_clk) begin
-    if (test_mode && edge_count > 0) begin
-      if ((test_phase !== last_phase) != (edge_group(edge_count) == 0 && edge_count > 1)) begin
+    if (test_mode && edge_count >= 2) begin
+      if ((test_phase !== last_phase) != (edge_group(edge_count) == 0)) begin
         phase_errors++;
       end
     end
@@ -168,15 +175,16 @@ module scan_shift_tb;
   end
 
   // ---- Runs --------------------------------------------------------------------
-  // Run r raises test_se after scan_clk edge r, so that each of the four ring
-  // states starts one load. test_se counts from the first shift_clk0 edge at
-  // least 2.5 ns later, and group g shifts from the fourth edge after it.
+  // Run r raises test_se after scan_clk edge (r - 1) mod 4 + 1, so that each
+  // of the four ring states starts one load, first with scan_clk running while
+  // test_mode is low and then with it stopped. test_se counts from the first
+  // shift_clk0 edge at least 2.5 ns later, and group g shifts from the fourth
+  // edge after it.
   initial begin
     int longest;
     int rise_edge;
     int enable_edge;
     int group_done;
-
     int length;
 
     longest = 0;
@@ -196,12 +204,18 @@ module scan_shift_tb;
     running      = 1'b0;
     repeat (4) @(posedge scan_clk);
 
-    for (run = 1; run <= 4; run++) begin
-      @(negedge scan_clk);
-      test_mode = 1'b1;
+    for (run = 1; run <= 8; run++) begin
+      if (run > 4) begin
+        test_mode = 1'b1;
+        #10;
+        scan_clk_run = 1'b1;
+      end else begin
+        @(negedge scan_clk);
+        test_mode = 1'b1;
+      end
       run_errors = 0;
 
-      rise_edge = run;
+      rise_edge = (run - 1) % 4 + 1;
       wait (edge_count == rise_edge);
       @(negedge scan_clk);
       enable_edge = rise_edge + 3;
@@ -227,10 +241,17 @@ module scan_shift_tb;
       @(negedge scan_clk);
       test_se = 1'b0;
       repeat (8) @(negedge scan_clk);
-      test_mode = 1'b0;
-      repeat (8) @(negedge scan_clk);
-      $display("run %0d: test_se after scan_clk edge %0d, %0d shifts a chain, %0d errors",
-               run, rise_edge, shift_total, run_errors);
+      if (run >= 4) begin
+        scan_clk_run = 1'b0;
+        #10;
+        test_mode = 1'b0;
+        #10;
+      end else begin
+        test_mode = 1'b0;
+        repeat (8) @(negedge scan_clk);
+      end
+      $display("run %0d: scan_clk %s with test_mode low, test_se after edge %0d, %0d shifts a chain, %0d errors",
+               run, run > 4 ? "stopped" : "running", rise_edge, shift_total, run_errors);
     end
 
     $display("%0d bits compared, %0d errors, %0d test_phase errors", checked, errors, phase_errors);
