@@ -554,10 +554,18 @@ module cleome_mvr_tb;
     unexpected_sent = 1'b0;
   endfunction
 
-  task automatic core_reset(int length);
-    @(negedge core_clk);
+  // Readies are checked an eighth of a period after the pin falls, ahead of
+  // the next core_clk edge, because the reset must close the ports
+  // asynchronously.
+  task automatic core_reset(int length, bit at_once = 1'b0);
+    if (!at_once)
+      @(negedge core_clk);
     core_rst_n = 1'b0;
     flush_core_side();
+    #(core_period_ns / 8.0);
+    if (source_ready || window_ready || band_ready != 2'b00 || decided_ready)
+      fail($sformatf("ready high just after core_rst_n fell: source %b window %b band %b decided %b",
+                     source_ready, window_ready, band_ready, decided_ready));
     repeat (length)
       @(posedge core_clk);
     @(negedge core_clk);
@@ -576,6 +584,32 @@ module cleome_mvr_tb;
     @(negedge apb_clk);
     apb_rst_n     = 1'b1;
     apb_free_time = $realtime;
+  endtask
+
+  // The reset lands 3 ns into the cycle in which apb_pready is high, so the
+  // ready must fall with the pin and not at the next apb_clk edge.
+  task automatic apb_reset_in_access(int length);
+    wait (apb_requests.size() == 0);
+    if ($realtime != apb_free_time)
+      @(negedge apb_clk);
+    apb_psel    = 1'b1;
+    apb_penable = 1'b0;
+    apb_pwrite  = 1'b0;
+    apb_paddr   = ADDRESS_ID;
+    @(negedge apb_clk);
+    apb_penable = 1'b1;
+    @(posedge apb_clk);
+    #3.0;
+    if (apb_pready !== 1'b1)
+      fail("apb_pready low in the second cycle of a read");
+    apb_rst_n = 1'b0;
+    #1.0;
+    if (apb_pready !== 1'b0)
+      fail("apb_pready still high 1 ns after apb_rst_n fell");
+    apb_psel      = 1'b0;
+    apb_penable   = 1'b0;
+    apb_free_time = $realtime;
+    apb_reset(length);
   endtask
 
   task automatic wait_cycles(int count);
@@ -1569,6 +1603,13 @@ module cleome_mvr_tb;
     apb_access(1'b1, channel_address(0, OFFSET_LAMBDA), 32'd48, data, error, 1'b0);
     if (error)
       fail("first write after the second APB reset refused");
+
+    // A third APB reset cuts a read short in mid-traffic
+    wait_cycles(100);
+    apb_reset_in_access(4);
+    apb_access(1'b0, ADDRESS_ID, '0, data, error, 1'b0);
+    if (data != ID_VALUE || error)
+      fail($sformatf("first access after an APB reset in an access: ID 0x%08h PSLVERR %0d", data, error));
     drain(30000, "traffic across the APB resets");
     expect_sticky("after the APB resets");
 
@@ -2197,6 +2238,27 @@ module cleome_mvr_tb;
     send_default(0, 0, 0, 1'b1);
     send_default(1, 0, 0, 1'b1);
     drain(20000, "traffic after the second BIST");
+
+    // A core reset that begins as the block takes START holds the request
+    // back, and the idle block answers it once the reset is over.
+    wait_idle_status();
+    fork
+      apb_write(ADDRESS_BIST, 32'd1, 1'b0, "BIST start as a core reset begins");
+      begin
+        @(posedge apb_pready);
+        core_reset(16, 1'b1);
+      end
+    join
+    wait_bist_status(STATUS_BIST_DONE, status);
+    if (!status[STATUS_BIST_DONE] || status[STATUS_BIST_FAIL] || !status[STATUS_BIST_ACTIVE] || status[STATUS_BIST_REFUSED])
+      fail($sformatf("BIST start across a core reset: STATUS 0x%02h, expected BIST_ACTIVE and BIST_DONE alone",
+                     status[6:0]));
+    bist_quiet = status[STATUS_BIST_ACTIVE];
+    offer_during_bist();
+    wait_cycles(100);
+    bist_quiet = 1'b0;
+    core_reset(16);
+    expect_ports_up("after the BIST that met a core reset");
   endtask
 
   // ==========================================================================
@@ -2221,7 +2283,11 @@ module cleome_mvr_tb;
     pattern       = '{1'b0, 1'b0, 1'b0, 1'b0};
     edge_count    = 0;
     toggles       = 0;
-    phase_before  = test_phase;
+
+    // The first value of test_phase is free when scan_clk was stopped, so it
+    // is read once test_mode has settled and before the first scan_clk edge.
+    #0.1;
+    phase_before = test_phase;
 
     repeat (4 * shift_cycles + 2) begin
       @(posedge scan_clk);
