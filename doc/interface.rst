@@ -378,8 +378,8 @@ channel is locked while it reads 1. Each channel must be committed once after
 power-up before its first field. Shadow and active banks are left unchanged by
 both resets, so they are undefined from power-up until written and committed.
 
-STATUS follows core events within 3 apb_clk cycles, and COMMIT reads 0 within 3
-apb_clk cycles of the copy. STATUS IDLE is 1 when the block holds no region, request, window, search or
+STATUS follows core events within 5 apb_clk cycles of the core_clk edge that
+changes them, and COMMIT reads 0 within 5 apb_clk cycles of the copy. STATUS IDLE is 1 when the block holds no region, request, window, search or
 result, and no beat waits in an input buffer. Writing 1 to bit 1 or 2 of STATUS
 clears both RESULT_LATE and DECIDED_UNEXPECTED. BIST_DONE, BIST_FAIL and
 BIST_REFUSED hold the answer to the last BIST start until the next start or an
@@ -419,7 +419,8 @@ Reset           Minimum length           Effect alone
                                          The core and a running BIST go on.
 ==============  =======================  ==========================================================
 
-During either reset the ports of that domain accept nothing. After a core reset
+A BIST request that is still pending on the APB side when a core reset ends is
+answered after the reset, so an idle block then runs the BIST. During either reset the ports of that domain accept nothing. After a core reset
 every neighbour on core_clk restarts its channel at a field start, as in section
 4.1, and the window supplier may still return beats of old requests. The tag of
 the requests changes at every core reset.
