@@ -1,0 +1,412 @@
+# ============================================================================
+# cts.tcl -- core_clk trunk, clock trees and post-tree repair
+# ============================================================================
+source [file dirname [info script]]/common.tcl
+source [file dirname [info script]]/backend.tcl
+set stage_start [clock seconds]
+
+open_corner_stage $results/4_place.odb
+read_constraints
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+
+# The platform's clock wire estimate is 51 ohm/um; the tree is routed on
+# M4 to M7, where M5 at 19 ohm/um is the typical layer
+set_wire_rc -clock -layer M5
+
+set block [ord::get_db_block]
+set core  [$block getCoreArea]
+set centre_x [expr {([$core xMin] + [$core xMax]) / 2}]
+set centre_y [expr {([$core yMin] + [$core yMax]) / 2}]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set clock_gate_pattern ICG*
+
+# Clock nets of a tree below its root, through the tree's buffers, that drive
+# at least one sink
+proc tree_leaf_nets {root_name} {
+  set leaves {}
+  set pending [list [[ord::get_db_block] findNet $root_name]]
+  while {[llength $pending] > 0} {
+    set pending [lassign $pending net]
+    set drives_sink 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[string match BUF* [[$inst getMaster] getName]]} {
+        # Dummy loads of the tree builder drive nothing
+        set output [[$inst findITerm Y] getNet]
+        if {$output ne "NULL"} {
+          lappend pending $output
+        }
+      } else {
+        set drives_sink 1
+      }
+    }
+    if {$drives_sink} {
+      lappend leaves $net
+    }
+  }
+  return $leaves
+}
+
+# ---- SRAM clock pins ---------------------------------------------------------
+# The tree builder would put the macros on a tree of their own, clocked well
+# before the registers, so their clock pins are taken off the nets here and
+# hung on the register tree once it is built
+set mux_group {}
+foreach group {0 1 2 3} {
+  dict set mux_group [[[[$block findInst u_group_clock_mux$group.u_cell] findITerm Y] getNet] getName] $group
+}
+
+set macro_clock_pins {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach name $macro_clock_names {
+    set iterm [$inst findITerm $name]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    lappend macro_clock_pins [list $inst $name [[$iterm getNet] getName]]
+    $iterm disconnect
+  }
+}
+puts "SRAM clock pins taken off their nets: [llength $macro_clock_pins]"
+
+# ---- Group clock multiplexers ------------------------------------------------
+# The four multiplexers sit in a 2 x 2 block at the core centre, each with its
+# select inverter beside it
+set mux_width 2.0
+foreach group {0 1 2 3} {
+  set column [expr {$group % 2}]
+  set row    [expr {$group / 2}]
+  set x [expr {[ord::dbu_to_microns $centre_x] + ($column - 1) * $mux_width * 2}]
+  set y [expr {[ord::dbu_to_microns $centre_y] + ($row - 1) * [ord::dbu_to_microns $row_height]}]
+  place_inst -name u_group_clock_mux$group.u_cell -location [list $x $y] -status PLACED
+  place_inst -name u_group_clock_mux$group.u_select_inverter \
+    -location [list [expr {$x + $mux_width}] $y] -status PLACED
+}
+
+# ---- Trunk -------------------------------------------------------------------
+# A buffer at the south-west pin and one every 100 um or less along the
+# Manhattan path to the centre, where the multiplexers end the last segment
+set trunk_cell    BUFx12f_ASAP7_75t_SL
+set trunk_spacing 100.0
+
+set clock_pin [lindex [[$block findBTerm $clock_port] getBPins] 0]
+set pin_box   [$clock_pin getBBox]
+set pin_x [ord::dbu_to_microns [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]]
+set pin_y [ord::dbu_to_microns [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]]
+set end_x [ord::dbu_to_microns $centre_x]
+set end_y [expr {[ord::dbu_to_microns $centre_y] - 2 * [ord::dbu_to_microns $row_height]}]
+
+set trunk_length [expr {abs($end_x - $pin_x) + abs($end_y - $pin_y)}]
+set trunk_segments [expr {int(ceil($trunk_length / $trunk_spacing))}]
+set trunk_stops [list [list [expr {$pin_x + 2.0}] [expr {$pin_y + 2.0}]]]
+for {set stop 1} {$stop < $trunk_segments} {incr stop} {
+  set share [expr {double($stop) / $trunk_segments}]
+  lappend trunk_stops [list \
+    [expr {$pin_x + $share * ($end_x - $pin_x)}] \
+    [expr {$pin_y + $share * ($end_y - $pin_y)}]]
+}
+
+set trunk_net $clock_port
+set trunk_buffers {}
+set stop 0
+foreach location $trunk_stops {
+  incr stop
+  set buffer [insert_buffer -buffer_cell $trunk_cell -net $trunk_net -location $location \
+    -buffer_name core_clk_trunk_buffer$stop -net_name core_clk_trunk$stop]
+  set trunk_inst [$block findInst [get_full_name $buffer]]
+  lappend trunk_buffers $trunk_inst
+  set trunk_net [[[$trunk_inst findITerm Y] getNet] getName]
+}
+set trunk_end $trunk_net
+
+# ---- Clock gate size ---------------------------------------------------------
+# The synthesized gates are the smallest ICG, whose delay into its own tree
+# leaves the gated registers 60 to 100 ps late, so each is upsized
+set gate_cell ICGx4_ASAP7_75t_SL
+foreach inst [$block getInsts] {
+  if {[string match $clock_gate_pattern [[$inst getMaster] getName]]} {
+    $inst swapMaster [[ord::get_db] findMaster $gate_cell]
+  }
+}
+
+detailed_placement
+foreach inst $trunk_buffers {
+  $inst setPlacementStatus FIRM
+}
+foreach group {0 1 2 3} {
+  [$block findInst u_group_clock_mux$group.u_cell] setPlacementStatus FIRM
+}
+
+# ---- Clock nets for the tree builder -----------------------------------------
+# The trunk is left out of the list, so it is not buffered again. Every net
+# behind a multiplexer or a clock gate must be listed to get a tree of its own.
+set tree_nets {}
+foreach group {0 1 2 3} {
+  lappend tree_nets [[[$block findInst u_group_clock_mux$group.u_cell] findITerm Y] getNet]
+}
+lappend tree_nets [[[$block findInst u_apb_clock_mux.u_cell] findITerm Y] getNet]
+lappend tree_nets [$block findNet scan_clk]
+foreach group {0 1 2 3} {
+  lappend tree_nets [[[$block findInst "u_shift_clock_divider.g_clock\\\[$group\\\].u_buffer.u_cell"] findITerm Y] getNet]
+}
+foreach inst [$block getInsts] {
+  if {[string match $clock_gate_pattern [[$inst getMaster] getName]]} {
+    lappend tree_nets [[$inst findITerm GCLK] getNet]
+  }
+}
+set tree_net_names [lsort -unique [lmap net $tree_nets {$net getName}]]
+puts "Clock nets given to the tree builder: [llength $tree_net_names]"
+
+# ---- Tree --------------------------------------------------------------------
+set clock_buffers {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+
+estimate_parasitics -placement
+clock_tree_synthesis \
+  -clk_nets $tree_net_names \
+  -buf_list $clock_buffers \
+  -root_buf BUFx12f_ASAP7_75t_SL \
+  -sink_clustering_enable \
+  -repair_clock_nets
+write_db $results/5_1_cts_built.odb
+
+# ---- Balancing set-up --------------------------------------------------------
+# test_mode is held at 0 while the function tree is balanced, so every arrival
+# read below is core_clk's, at the slow corner
+set_case_analysis 0 [get_ports test_mode]
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+proc arrival {pin_name} {
+  return [get_property [get_pins $pin_name] arrival_max_rise]
+}
+
+proc mean {values} {
+  return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
+
+proc driver_input_net {net} {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    return NULL
+  }
+  set inst [$driver getInst]
+  if {![string match BUF* [[$inst getMaster] getName]]} {
+    return NULL
+  }
+  return [[$inst findITerm A] getNet]
+}
+
+# Mean arrival at a net's loads, which on the long upper nets of a tree is
+# well after the arrival at its driver
+proc net_arrival {net} {
+  set values {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      lappend values [arrival [pin_name $iterm]]
+    }
+  }
+  return [mean $values]
+}
+
+# ---- Group drivers -----------------------------------------------------------
+# An AO22 driving the long first wire of a subtree gives a slow edge, so a
+# strong buffer right beside each multiplexer takes the wire. It goes in after
+# the tree, because the tree builder skips a net that a buffer already drives.
+set group_driver_cell BUFx12f_ASAP7_75t_SL
+foreach group {0 1 2 3} {
+  set mux [$block findInst u_group_clock_mux$group.u_cell]
+  lassign [$mux getLocation] x y
+  insert_buffer -buffer_cell $group_driver_cell \
+    -net [[[$mux findITerm Y] getNet] getName] \
+    -location [list [ord::dbu_to_microns $x] [expr {[ord::dbu_to_microns $y] - [ord::dbu_to_microns $row_height]}]] \
+    -buffer_name group_clock_driver$group -net_name group_clock$group
+}
+estimate_parasitics -placement
+
+# ---- SRAM clock pins on the register tree -------------------------------------
+# Each macro gets a strong buffer of its own beside its clock pin, since its
+# two clock pins load 50 fF, fed from the net above the leaf nearest to it
+set macro_buffer      BUFx12f_ASAP7_75t_SL
+set macro_gap         [ord::microns_to_dbu 1.5]
+set macro_index       0
+set macro_entries     {}
+foreach entry $macro_clock_pins {
+  lassign $entry inst name root_name
+  dict lappend macro_entries [$inst getName] [list $name $root_name]
+}
+dict for {inst_name pins} $macro_entries {
+  set inst [$block findInst $inst_name]
+  set root_name [lindex $pins 0 1]
+  set pin_box [[$inst findITerm [lindex $pins 0 0]] getBBox]
+  set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+
+  set nearest NULL
+  set best_distance -1
+  foreach leaf [tree_leaf_nets $root_name] {
+    if {[driver_input_net $leaf] eq "NULL"} {
+      continue
+    }
+    lassign [[[$leaf getFirstOutput] getInst] getLocation] x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$best_distance < 0 || $distance < $best_distance} {
+      set best_distance $distance
+      set nearest $leaf
+    }
+  }
+
+  set feed [driver_input_net $nearest]
+
+  # The buffer goes just outside the macro edge that holds the pin
+  set macro_box [$inst getBBox]
+  if {$pin_x - [$macro_box xMin] < [$macro_box xMax] - $pin_x} {
+    set buffer_x [expr {[$macro_box xMin] - 2 * $macro_gap}]
+  } else {
+    set buffer_x [expr {[$macro_box xMax] + $macro_gap}]
+  }
+  set buffer_y $pin_y
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $macro_buffer] \
+    clock_macro_buffer_[incr macro_index]]
+  $buffer setLocation $buffer_x $buffer_y
+  $buffer setPlacementStatus PLACED
+  set net [odb::dbNet_create $block clock_macro_net_$macro_index]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $feed
+  [$buffer findITerm Y] connect $net
+  foreach pin $pins {
+    [$inst findITerm [lindex $pin 0]] connect $net
+  }
+}
+estimate_parasitics -placement
+
+# ---- Clock gates in the tree -------------------------------------------------
+# The tree builder hangs each gate at the leaf level, so the registers behind
+# it come late by the gate and its own tree. Each gate is moved up its tree
+# to the net whose arrival leaves its registers nearest the ungated ones.
+set group_roots {}
+foreach group {0 1 2 3} {
+  lappend group_roots [[[$block findInst u_group_clock_mux$group.u_cell] findITerm Y] getNet]
+}
+
+set ungated {}
+set gates {}
+foreach root $group_roots {
+  set pending [list $root]
+  while {[llength $pending] > 0} {
+    set pending [lassign $pending net]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match BUF* $master]} {
+        set output [[$inst findITerm Y] getNet]
+        if {$output ne "NULL"} {
+          lappend pending $output
+        }
+      } elseif {[string match $clock_gate_pattern $master]} {
+        lappend gates $inst
+      } elseif {![[$inst getMaster] isBlock]} {
+        lappend ungated [arrival [pin_name $iterm]]
+      }
+    }
+  }
+}
+set register_target [mean $ungated]
+puts [format "Ungated registers: %d, mean arrival %.1f" [llength $ungated] $register_target]
+
+foreach gate $gates {
+  set clock_iterm [$gate findITerm CLK]
+  set gated_arrivals [lmap pin [clock_net_sinks [[$gate findITerm GCLK] getNet]] {arrival $pin}]
+  if {[llength $gated_arrivals] == 0} {
+    continue
+  }
+  set branch [expr {[mean $gated_arrivals] - [arrival [pin_name $clock_iterm]]}]
+  set wanted [expr {$register_target - $branch}]
+
+  set best_net [$clock_iterm getNet]
+  set best_error [expr {abs([net_arrival $best_net] - $wanted)}]
+  # The multiplexer output is no candidate, only nets that buffers drive
+  set net [driver_input_net $best_net]
+  while {$net ne "NULL" && [driver_input_net $net] ne "NULL"} {
+    set error [expr {abs([net_arrival $net] - $wanted)}]
+    if {$error < $best_error} {
+      set best_error $error
+      set best_net $net
+    }
+    set net [driver_input_net $net]
+  }
+  if {$best_net ne [$clock_iterm getNet]} {
+    $clock_iterm disconnect
+    $clock_iterm connect $best_net
+  }
+}
+estimate_parasitics -placement
+
+# ---- Groups and reset synchronizer -------------------------------------------
+# Faster groups get SLVT buffers ahead of their multiplexer's core_clk input,
+# and the reset synchronizer, which sits on the trunk, gets a chain of them
+set delay_buffer BUFx2_ASAP7_75t_SL
+set delay_slack  8.0
+set delay_limit  16
+
+proc delay_branch {load_names wanted} {
+  global delay_buffer delay_slack delay_limit
+
+  set loads [get_pins $load_names]
+  set count 0
+  set step 0.0
+  while {$count < $delay_limit} {
+    set start [arrival [lindex $load_names 0]]
+    set needed [expr {$wanted - $delay_slack - $start}]
+    if {$needed <= 0} {
+      break
+    }
+
+    # The first buffer gives the step, and the rest of a chain goes in at once
+    set batch 1
+    if {$step > 0} {
+      set batch [expr {max(1, int(ceil($needed / $step)))}]
+    }
+    for {set index 0} {$index < $batch} {incr index} {
+      insert_buffer -buffer_cell $delay_buffer -load_pins $loads \
+        -buffer_name clock_delay_buffer -net_name clock_delay_net
+    }
+    estimate_parasitics -placement
+    incr count $batch
+    set step [expr {([arrival [lindex $load_names 0]] - $start) / $batch}]
+  }
+  return $count
+}
+
+set group_means {}
+foreach group {0 1 2 3} root $group_roots {
+  set values [lmap pin [clock_net_sinks $root] {arrival $pin}]
+  dict set group_means $group [mean $values]
+}
+set slowest [tcl::mathfunc::max {*}[dict values $group_means]]
+foreach group {0 1 2 3} {
+  set lag [expr {$slowest - [dict get $group_means $group]}]
+  set input u_group_clock_mux$group.u_cell/A1
+  set added [delay_branch $input [expr {[arrival $input] + $lag}]]
+  puts [format "Group %d: mean %.1f, %d delay buffers" $group [dict get $group_means $group] $added]
+}
+
+set synchronizer {u_core_reset_synchronizer.u_first/CLK u_core_reset_synchronizer.u_second/CLK}
+set added [delay_branch $synchronizer $slowest]
+puts "Reset synchronizer: $added delay buffers"
+
+unset_case_analysis [get_ports test_mode]
+detailed_placement
+check_placement -verbose -report_file_name $reports/cts_tree_placement.rpt
+write_db $results/5_1_cts_tree.odb
+report_clock_tree cts_tree
+
+puts "Stage time [expr {[clock seconds] - $stage_start}] s"
