@@ -55,11 +55,20 @@ check-floorplan-placed: place
 	FLOORPLAN_REPORT=$(REPORTS)/floorplan.txt PLACED_DB=$(BUILD)/4_place.odb PLACED_STAGE=detailed \
 	  $(OPENROAD) scripts/check_floorplan.tcl
 
+# ---- Four-state reset simulation ---------------------------------------------
+.PHONY: check-fourstate check-fourstate-fault
+check-fourstate: synth
+	NETLIST=$(BUILD)/1_synth.v scripts/check_fourstate.sh
+
+check-fourstate-fault: synth
+	NETLIST=$(BUILD)/1_synth.v scripts/check_fourstate.sh --fault
+
 # ---- Release -----------------------------------------------------------------
 # Every stage to the hand-off views, the whole sign-off run, then each of the
 # project's own checks; every one runs, and any failure fails the target.
 OWN_CHECKS := check-floorplan-placed check-floorplan-fault check-scan check-scan-fault \
-              check-scan-shift check-clock check-clock-fault check-cells check-cells-fault
+              check-scan-shift check-clock check-clock-fault check-cells check-cells-fault \
+              check-fourstate check-fourstate-fault
 
 .PHONY: signoff
 signoff: views
