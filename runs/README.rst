@@ -21,6 +21,9 @@ S1     423e478     Synthesis, P = 8               --        --       --       --
 S2     252cf44     Synthesis, P = 4 (trial copy)  --        --       --       --        --     32,613 cells, 9,697 um2
 P1     a0b286f     Detailed placement             +20.7     0        --       0 (trial) --     23,692 um2 core, 47,209 cells
 P2     91480d2     Placement, all-clock SDC       +12.0     0        --       --        --     as P1
+SC1    c3fe3aa     Scan chains, placement         -2.8      --       --       --        --     16 chains of 580 and 581
+F1     f157f43     Whole sign-off, placed         --        --       --       --        --     13 checks pass, 16 fail
+C1     CTSREF      Clock tree, repair at SS       +2.2      0        +8.4     --        --     50,892 cells, 8,340 um2
 =====  ==========  =============================  ========  =======  =======  ========  =====  ===========================
 
 2 Records
@@ -66,3 +69,54 @@ implementation SDC now keeps only the function budgets on function ports, and
 reads WNS 0 (worst +12.0 ps in core_clk, +313 ps in the shift clocks). The
 scan-mode budgets of function ports stay in the shift and capture sign-off
 modes and are an open item.
+
+2.4 SC1: scan chains by location
+--------------------------------
+
+After global placement the 9,287 scan flops were cut by location into four
+compact regions, each one shift group, and each region into four chains.
+Chains 0 to 6 hold 581 flops and chains 7 to 15 hold 580, so each shift clock
+drives between 24.98% and 25.02% of the scan flops. Every flop's clock pin was
+moved to its group's clock; 14 of the 75 clock gates had flops in several
+groups and were copied, one copy per group. The regions are numbered so that
+each keeps most flops of its RTL group (6,331 of 9,287). The chain check and a
+Verilator shift simulation of the stitched netlist passed (75,464 bits
+compared from every divider state, with scan_clk running and stopped while
+test_mode is low). Detailed placement on the stitched database read func WNS
+-2.8 ps at SS with ideal clocks (worst ``sad[239]_reg``), within 5% of the
+period.
+
+2.5 F1: first whole sign-off run
+--------------------------------
+
+The whole sign-off run judged the placed database of SC1, so every layout
+check that needs routing failed or could not run. Of the rest, these passed:
+lock, design, bench (17 items), coverage, mutants (28 of 30 and 19 of 20),
+gatesim (24 items), size (45,257 cells), equiv, structure, crossings, grid,
+macros, placement and goals. The RTL comparison first failed on 108 registers::
+
+    fail registers: 108 of 9370 registers' next states differ from the RTL
+    note: 8 registers of the RTL have no partner: u_distance_scaler.factor_sum[1], ...
+
+All of them were fed by low bits of four sums that synthesis removes because
+they are always zero. Listing those sums under ``[[retimed]]`` made the check
+pass (7 of 7 items, 434 of 29,908 compare points on random cycles). The scan
+outputs' crossing from a chain's last APB flop in func mode was listed as
+read only in the scan modes. The other failures are in the pending list.
+
+2.6 C1: clock tree
+------------------
+
+The clock tree was built on the placed database of the RTL before its last
+change (the shift-ring preset of commit dcfc3c6, four flops of the test
+divider), since that change landed while the tree was being developed. After
+the tree and repair at SS the design read setup WNS +2.2 ps and hold +8.4 ps,
+with 1,426 hold buffers (1.25% of cell area) and 7.2% SLVT cells. Insertion
+delay at SS is 241 to 350 ps, so the latest sink is 0.4 ps inside the 350 ps
+limit, and the skew of 108.4 ps misses the 80 ps limit::
+
+    Corner      Sinks     Min (ps)    Mean (ps)     Max (ps)  Skew (ps)
+    slow         8959        241.2        279.3        349.6      108.4
+
+A first hold repair at both corners inserted 5,440 buffers and stopped at the
+tool's buffer limit (RSZ-0060) on test-mode ports.
