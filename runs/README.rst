@@ -22,8 +22,8 @@ S2     252cf44     Synthesis, P = 4 (trial copy)  --        --       --       --
 P1     a0b286f     Detailed placement             +20.7     0        --       0 (trial) --     23,692 um2 core, 47,209 cells
 P2     91480d2     Placement, all-clock SDC       +12.0     0        --       --        --     as P1
 SC1    c3fe3aa     Scan chains, placement         -2.8      --       --       --        --     16 chains of 580 and 581
-F1     f157f43     Whole sign-off, placed         --        --       --       --        --     13 checks pass, 16 fail
-C1     CTSREF      Clock tree, repair at SS       +2.2      0        +8.4     --        --     50,892 cells, 8,340 um2
+F1     132b445     Whole sign-off, placed         --        --       --       --        --     13 checks pass, 16 fail
+C1     a5678ce     Clock tree, repair SS and FF   +2.2      0        +8.4     --        --     54,641 cells, 8,613 um2
 =====  ==========  =============================  ========  =======  =======  ========  =====  ===========================
 
 2 Records
@@ -110,8 +110,10 @@ read only in the scan modes. The other failures are in the pending list.
 The clock tree was built on the placed database of the RTL before its last
 change (the shift-ring preset of commit dcfc3c6, four flops of the test
 divider), since that change landed while the tree was being developed. After
-the tree and repair at SS the design read setup WNS +2.2 ps and hold +8.4 ps,
-with 1,426 hold buffers (1.25% of cell area) and 7.2% SLVT cells. Insertion
+the tree, repair in one session at SS read setup WNS +2.2 ps and hold +8.4 ps,
+and a second session at FF repaired hold to +9.4 ps. That left 5,175 hold
+buffers (4.38% of cell area, limit 8%) and 6.7% SLVT cells. Slow setup was not
+timed again after the FF session. Insertion
 delay at SS is 241 to 350 ps, so the latest sink is 0.4 ps inside the 350 ps
 limit, and the skew of 108.4 ps misses the 80 ps limit::
 
