@@ -12,8 +12,13 @@ returns the cheapest vector. It is implemented as one flat level,
 ![Placed layout, run P1](runs/place.png)
 
 The block is **not signed off**. It is placed at 1.0 GHz on its floorplan with
-its scan chains stitched; the clock tree, routing and the full sign-off run are
-the open work, listed in `signoff/pending`.
+its scan chains stitched and its clock tree built. The first whole sign-off run
+(F1, on the placed database) passed 13 checks, among them the bench, coverage,
+mutants, gate simulation, equivalence, structure and crossings. Routing, the
+extracted timing in every mode, power, IR drop, DRC and LVS are the open work,
+listed with their figures in `signoff/pending`. The clock tree was built on the
+netlist from before the last RTL change, which touched four flops of the test
+clock divider.
 
 ## Targets and results
 
@@ -23,14 +28,15 @@ commit.
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
 | Setup at SS, func mode | WNS >= 0 | +20.7 ps placed, ideal clocks | P1, a0b286f |
-| Setup and hold, every mode, SS and FF | slack >= 0 | not yet timed after the tree | open |
-| core_clk insertion delay | <= 350 ps | no tree yet | open |
-| core_clk skew | <= 80 ps | no tree yet | open |
-| SLVT share of cells | <= 25% | 3.7% placed | P1, a0b286f |
-| Hold buffer area | < 8% of cells | no hold repair yet | open |
+| Setup and hold after the tree, func | slack >= 0 | setup +2.2 ps at SS, hold +8.4 ps SS and +9.4 ps FF, unextracted | C1, a5678ce |
+| Setup and hold, every mode, extracted | slack >= 0 | not yet run on a routed layout | open |
+| core_clk insertion delay | <= 350 ps | 349.6 ps at SS | C1, a5678ce |
+| core_clk skew | <= 80 ps | 108.4 ps at SS, missed | C1, a5678ce |
+| SLVT share of cells | <= 25% | 6.7% after the tree | C1, a5678ce |
+| Hold buffer area | < 8% of cells | 4.38% | C1, a5678ce |
 | Static IR drop, both workloads | <= 3% at 1.25 x power | not run | open |
-| Scan chains | 16, lengths within 2% | 16 chains of 580 and 581 flops | P1 with chains, c3fe3aa |
-| Scan flops per shift clock | <= 26% | 25.02% at most | P1 with chains, c3fe3aa |
+| Scan chains | 16, lengths within 2% | 16 chains of 580 and 581 flops | SC1, c3fe3aa |
+| Scan flops per shift clock | <= 26% | 25.02% at most | SC1, c3fe3aa |
 | Result latency | <= 12 cycles | 11 | bench workload, dcfc3c6 |
 | Cycles per region and field x P | <= 2048 | 256 x 8 = 2048 | bench workload, dcfc3c6 |
 | Utilization at sizing | 53% | 52.9% | P1, a0b286f |
