@@ -1,0 +1,92 @@
+# ============================================================================
+# backend.mk -- clock tree, routing, final layout and hand-off views
+# ============================================================================
+
+ROUTE_THREADS ?= 8
+KLAYOUT       := klayout
+VIEWS         := $(BUILD)/views
+export ROUTE_THREADS
+
+# ---- Content stamps ----------------------------------------------------------
+BACKEND_TCL  := $(FLOW_TCL) flow/backend.tcl
+CTS_INPUTS   := $(BUILD)/4_place.odb $(SDC_FILES) flow/cts.tcl flow/cts_repair.tcl $(BACKEND_TCL)
+ROUTE_INPUTS := $(BUILD)/5_1_cts.odb $(SDC_FILES) flow/route.tcl $(BACKEND_TCL)
+FINAL_INPUTS := $(BUILD)/5_2_route.odb $(SDC_FILES) flow/final.tcl flow/final_report.tcl flow/picture.tcl $(BACKEND_TCL)
+VIEW_INPUTS  := $(BUILD)/6_final.odb $(wildcard constraints/*) flow/views.tcl $(BACKEND_TCL)
+
+$(STAMPS)/cts.sha: $(CTS_INPUTS) FORCE
+	@scripts/stamp $@ $(CTS_INPUTS) -- $(SETTINGS)
+
+$(STAMPS)/route.sha: $(ROUTE_INPUTS) FORCE
+	@scripts/stamp $@ $(ROUTE_INPUTS) -- $(SETTINGS) ROUTE_THREADS=$(ROUTE_THREADS)
+
+$(STAMPS)/final.sha: $(FINAL_INPUTS) FORCE
+	@scripts/stamp $@ $(FINAL_INPUTS) -- $(SETTINGS)
+
+$(STAMPS)/views.sha: $(VIEW_INPUTS) FORCE
+	@scripts/stamp $@ $(VIEW_INPUTS) -- $(SETTINGS)
+
+# ---- Stages ------------------------------------------------------------------
+# The tree, then repair in one session for each corner
+$(BUILD)/5_1_cts.odb: $(STAMPS)/cts.sha
+	$(call run_stage,5_1_cts,$(OPENROAD) flow/cts.tcl)
+	$(call run_stage,5_1_cts_slow,env REPAIR_CORNER=slow $(OPENROAD) flow/cts_repair.tcl)
+	$(call run_stage,5_1_cts_fast,env REPAIR_CORNER=fast $(OPENROAD) flow/cts_repair.tcl)
+
+$(BUILD)/5_2_route.odb: $(STAMPS)/route.sha
+	$(call run_stage,5_2_route,$(OPENROAD) flow/route.tcl)
+
+$(BUILD)/6_final.odb: $(STAMPS)/final.sha
+	$(call run_stage,6_final,$(OPENROAD) flow/final.tcl)
+	$(call run_stage,6_final_slow,env REPORT_CORNER=slow $(OPENROAD) flow/final_report.tcl)
+	$(call run_stage,6_final_fast,env REPORT_CORNER=fast $(OPENROAD) flow/final_report.tcl)
+
+# The SRAM views have no layout, so their cells stay empty in the GDS
+GDS_INPUTS := $(BUILD)/6_final.odb flow/stream_gds.py
+KIT_LEFS   := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+              $(foreach flavour,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
+              $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+KIT_GDS    := $(foreach flavour,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
+
+$(BUILD)/6_final.gds: $(GDS_INPUTS)
+	$(call run_stage,6_gds,$(KLAYOUT) -zz -r flow/stream_gds.py \
+	  -rd tech_file=$(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  -rd def_file=$(BUILD)/6_final.def \
+	  -rd lef_files="$(KIT_LEFS)" \
+	  -rd gds_files="$(KIT_GDS)" \
+	  -rd allow_empty="fake.*" \
+	  -rd top=$(DESIGN_TOP) \
+	  -rd out_file=$@)
+
+$(VIEWS)/stamp: $(STAMPS)/views.sha $(BUILD)/6_final.gds
+	@mkdir -p $(VIEWS)
+	$(call run_stage,6_views_lef,env VIEW=lef $(OPENROAD) flow/views.tcl)
+	$(call run_stage,6_views_slow,env VIEW=slow $(OPENROAD) flow/views.tcl)
+	$(call run_stage,6_views_fast,env VIEW=fast $(OPENROAD) flow/views.tcl)
+	$(foreach mode,func mbist shift capture,$(call run_stage,6_views_sdc_$(mode),env VIEW=$(mode) $(OPENROAD) flow/views.tcl))
+	cp $(BUILD)/6_final.gds $(BUILD)/6_final.v $(BUILD)/6_final_slow.spef $(BUILD)/6_final_fast.spef $(VIEWS)/
+	@touch $@
+
+.PHONY: cts route final views check-clock check-clock-fault
+cts:   $(BUILD)/5_1_cts.odb
+route: $(BUILD)/5_2_route.odb
+final: $(BUILD)/6_final.odb $(BUILD)/6_final.gds
+views: $(VIEWS)/stamp
+
+# ---- Clock tree check --------------------------------------------------------
+CLOCK_CHECK := $(OPENROAD) scripts/check_clock_tree.tcl
+
+check-clock: final
+	CLOCK_DB=$(BUILD)/6_final.odb CHECK_CORNER=slow $(CLOCK_CHECK)
+	CLOCK_DB=$(BUILD)/6_final.odb CHECK_CORNER=fast $(CLOCK_CHECK)
+
+# A skew limit under what the tree can reach must fail the check
+check-clock-fault: final
+	@mkdir -p build/faults
+	@if CLOCK_DB=$(BUILD)/6_final.odb CHECK_CORNER=slow MAX_SKEW_PS=5 \
+	  $(CLOCK_CHECK) > build/faults/check_clock_tree.log 2>&1; then \
+	  echo "check_clock_tree passed a 5 ps skew limit"; exit 1; \
+	else \
+	  grep -q "skew" build/faults/check_clock_tree.log && \
+	  echo "check_clock_tree fails on a 5 ps skew limit, as it must"; \
+	fi

@@ -1,0 +1,41 @@
+# ============================================================================
+# views.tcl -- abstract, timing model or mode SDC of the final block
+# ============================================================================
+source [file dirname [info script]]/common.tcl
+source [file dirname [info script]]/backend.tcl
+
+set view  $::env(VIEW)
+set views $results/views
+
+# ---- Abstract ----------------------------------------------------------------
+if {$view eq "lef"} {
+  open_corner_stage $results/6_final.odb slow
+  write_abstract_lef -bloat_occupied_layers $views/$::env(DESIGN_TOP).lef
+  exit
+}
+
+# ---- Timing model ------------------------------------------------------------
+# One corner a session, because with both loaded the fast model takes the slow
+# clock-to-output. The port drivers are taken off, since the model would
+# otherwise count the clock port's driving cell into every arc.
+if {$view in $corner_names} {
+  open_corner_stage $results/6_final.odb $view
+  read_spef -corner $view $results/6_final_$view.spef
+  set ::clock_tree_built 1
+  read_sdc constraints/func.sdc
+  set_propagated_clock [all_clocks]
+  set_drive 0 [all_inputs]
+  set_clock_latency -source 0 [all_clocks]
+  write_timing_model -scene $view -library_name $::env(DESIGN_TOP)_$view \
+    $views/$::env(DESIGN_TOP)_$view.lib
+  exit
+}
+
+# ---- Mode constraints --------------------------------------------------------
+# Each mode's SDC as the timer reads it on the final layout, port delays
+# measured against this tree
+open_corner_stage $results/6_final.odb slow
+set ::clock_tree_built 1
+read_spef -corner slow $results/6_final_slow.spef
+read_sdc constraints/$view.sdc
+write_sdc -no_timestamp $views/$::env(DESIGN_TOP)_$view.sdc
