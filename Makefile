@@ -174,3 +174,4 @@ clean-flow:
 FORCE:
 
 include flow/signoff.mk
+include flow/backend.mk
