@@ -72,8 +72,10 @@ The test command is `make ci`, which `.ci/run` calls after installing what it
 uses. It runs `signoff run signoff/cleome_mvr.toml --only
 lock,design,bench,coverage,mutants`, the flow through global placement (which
 stops on an unconstrained endpoint, a constraint that matches nothing, an
-illegal macro or an unconnected supply), `signoff run --early` on the placed
-database, and `scripts/check_floorplan.tcl` with its planted fault.
+illegal macro or an unconnected supply) and the chain stitching, `signoff run --early` on the placed
+database, `scripts/check_floorplan.tcl`, the scan chain check, and the planted
+faults of both checks. From a clean clone with an empty HOME it took 20.5
+minutes on four threads (commit 61d847e).
 
 | Target | Does |
 |---|---|
