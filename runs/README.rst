@@ -24,6 +24,7 @@ P2     91480d2     Placement, all-clock SDC       +12.0     0        --       --
 SC1    c3fe3aa     Scan chains, placement         -2.8      --       --       --        --     16 chains of 580 and 581
 F1     132b445     Whole sign-off, placed         --        --       --       --        --     13 checks pass, 16 fail
 C1     a5678ce     Clock tree, repair SS and FF   +2.2      0        +8.4     --        --     54,641 cells, 8,613 um2
+R1     f4afcf1     Detailed route, stopped        -32.5     -680     +11.8    0         10,078 54,641 cells, 414 mm wire
 =====  ==========  =============================  ========  =======  =======  ========  =====  ===========================
 
 2 Records
@@ -122,3 +123,22 @@ limit, and the skew of 108.4 ps misses the 80 ps limit::
 
 A first hold repair at both corners inserted 5,440 buffers and stopped at the
 tool's buffer limit (RSZ-0060) on test-mode ports.
+
+2.7 R1: routing stopped
+-----------------------
+
+Global routing on M1 to M7 of the C1 database finished in about a minute with
+no overflow on any layer (M2 37.6%, M3 34.1%, M4 22.2% of their resources) and
+414 mm of wire. Timing from the global route's estimated parasitics read setup
+WNS -32.5 ps (TNS -680 ps) and hold +11.8 ps at SS, so repair after routing
+would have been needed. The kit has no antenna rules, and the antenna check
+found nothing.
+
+The first pass of detailed routing took 25 minutes and ended with 10,078
+violations, mostly shorts, end-of-line keep-outs and rechecks on M2. The second
+pass ran at about 19 minutes a pass, so the route could not converge within the
+session and was stopped after 36 minutes. No routed database, GDS or hand-off
+view exists yet. The next run should ease M2 by a layer adjustment in global
+routing, judged at global route, before starting detailed routing with two
+hours free. The skew of C1 (108.4 ps) also needs the SRAM clock buffers driven
+from close by before routing is worth its time.

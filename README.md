@@ -30,6 +30,8 @@ commit.
 | Setup at SS, func mode | WNS >= 0 | +20.7 ps placed, ideal clocks | P1, a0b286f |
 | Setup and hold after the tree, func | slack >= 0 | setup +2.2 ps at SS, hold +8.4 ps SS and +9.4 ps FF, unextracted | C1, a5678ce |
 | Setup and hold, every mode, extracted | slack >= 0 | not yet run on a routed layout | open |
+| Global route overflow | 0 | 0 on every layer | R1, f4afcf1 |
+| DRC after detailed route | 0 | route stopped at 10,078 violations after one pass | R1, f4afcf1 |
 | core_clk insertion delay | <= 350 ps | 349.6 ps at SS | C1, a5678ce |
 | core_clk skew | <= 80 ps | 108.4 ps at SS, missed | C1, a5678ce |
 | SLVT share of cells | <= 25% | 6.7% after the tree | C1, a5678ce |
