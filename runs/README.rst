@@ -121,7 +121,8 @@ limit, and the skew of 108.4 ps misses the 80 ps limit::
     Corner      Sinks     Min (ps)    Mean (ps)     Max (ps)  Skew (ps)
     slow         8959        241.2        279.3        349.6      108.4
 
-A first hold repair at both corners inserted 5,440 buffers and stopped at the
+The placed design after the tree and repair is in ``clock_tree.png``. A first
+hold repair at both corners inserted 5,440 buffers and stopped at the
 tool's buffer limit (RSZ-0060) on test-mode ports.
 
 2.7 R1: routing stopped
