@@ -22,7 +22,7 @@ clock divider.
 
 ## Targets and results
 
-Each figure names the run in `runs/README.rst` that made it and that run's
+Each figure names the run of the Cleome-MVR run table (in `runs/`) that made it and that run's
 commit.
 
 | Target | Limit | Measured | Run, commit |
