@@ -237,20 +237,24 @@ of lattice points, so VDD has 12 bumps and VSS only 6, with no VSS bump row
 within 45 um of the north and south edges. The grid is built for that rail.
 Its layers are given in the following table.
 
-=======  ===============================  =========  ==========
-Layer    Shape                            Width      Pitch
-=======  ===============================  =========  ==========
-M1, M2   Followpins on every row          0.018 um   0.54 um
-M5       Straps                           0.12 um    5.4 um
-M6       Straps                           0.288 um   5.4 um
-M7       Straps                           0.544 um   5.4 um
-M8       Three straps under each row      1.8 um     6 um apart
-M9       Three straps under each column   1.8 um     6 um apart
-=======  ===============================  =========  ==========
+=======  ========================================  =========  ==========
+Layer    Shape                                     Width      Pitch
+=======  ========================================  =========  ==========
+M1, M2   Followpins on every row                   0.018 um   0.54 um
+M5       Straps                                    0.12 um    5.4 um
+M5       Straps over each SRAM                     0.12 um    2.16 um
+M6       Straps                                    0.288 um   5.4 um
+M7       Straps                                    0.544 um   5.4 um
+M8       Mesh of both rails                        1.8 um     6 um
+M9       Four straps under each bump column        1.8 um     4.5 um apart
+M9       One strap in each channel between them    1.8 um     50 um
+=======  ========================================  =========  ==========
 
-The deck allows at most 2 um of M8 or M9, so each bump row and column carries
-a bundle of straps, and each bump feeds every strap of its bundle over its
-16 um footprint.
+The deck allows at most 2 um of M8 or M9, so a bump feeds the four straps
+under its 16 um footprint. M8 carries no bump, so it is a uniform mesh that
+joins every M9 strap to M7 across the north and south bands, which have no
+VSS bump. The SRAM supply pins are M4 bars, and the finer M5 pitch over a
+macro gives each bar four straps of either rail.
 
 8 Timing
 ========

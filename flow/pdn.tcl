@@ -29,9 +29,7 @@ set first_y [expr {($die_height - ($rows - 1) * $bump_pitch) / 2.0}]
 
 # pdngen counts an offset from the core edge to the strap's centre line
 set core_x0 [expr {[$core xMin] / double($dbu)}]
-set core_y0 [expr {[$core yMin] / double($dbu)}]
 set column_offset [expr {$first_x - $core_x0}]
-set row_offset    [expr {$first_y - $core_y0}]
 
 # ---- Core grid ---------------------------------------------------------------
 define_pdn_grid -name core -voltage_domains CORE
@@ -41,18 +39,22 @@ add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4  -off
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 2.156 -pitch 5.4  -offset 2.0
 
-# Each bump row and column carries a bundle of three straps, since the deck
-# caps M8 and M9 at 2 um and one 1.6 um strap gave 3.7% of VSS drop on the
-# shift workload. At 1.8 um a strap needs only one cut per via (MINIMUMCUT).
-# pdngen drops straps at a 3 um step without a message, so the step is 6 um.
-set bundle_count 3
-set bundle_width 1.8
-set bundle_step  6.0
-for {set strap 0} {$strap < $bundle_count} {incr strap} {
-  set shift [expr {($strap - ($bundle_count - 1) / 2.0) * $bundle_step}]
-  add_pdn_stripe -grid core -layer M8 -width $bundle_width -spacing [expr {$bump_pitch - $bundle_width}] \
-    -pitch [expr {2 * $bump_pitch}] -offset [expr {$row_offset + $shift}] -starts_with POWER
-  add_pdn_stripe -grid core -layer M9 -width $bundle_width -spacing [expr {$bump_pitch - $bundle_width}] \
+# M8 carries no bumps, so it is a uniform mesh of both rails. Each M9 bump
+# column carries four straps under the bump's 16 um footprint and one more in
+# the channel beside it. M8 straps under the bump rows alone left the north
+# and south bands, which have no VSS bump, to M7 (4.1% of VSS drop in R3).
+# At 1.8 um a strap needs only one cut per via (MINIMUMCUT). pdngen drops a
+# strap set without a message when it comes closer than about 2.4 um to
+# another set, which rules out a second channel strap.
+set strap_width  1.8
+set mesh_pitch   6.0
+add_pdn_stripe -grid core -layer M8 -width $strap_width -spacing [expr {$mesh_pitch / 2 - $strap_width}] \
+  -pitch $mesh_pitch -offset 1.0 -starts_with POWER
+
+set column_straps {-6.75 -2.25 2.25 6.75}
+set channel_strap 11.0
+foreach shift [concat $column_straps $channel_strap] {
+  add_pdn_stripe -grid core -layer M9 -width $strap_width -spacing [expr {$bump_pitch - $strap_width}] \
     -pitch [expr {2 * $bump_pitch}] -offset [expr {$column_offset + $shift}] -starts_with POWER
 }
 
@@ -65,10 +67,14 @@ add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # ---- SRAM grid ---------------------------------------------------------------
-# SRAM supply pins are M4 bars across the macro, met by the M5 straps above
+# SRAM supply pins are M4 bars across the macro, met by M5 straps at a
+# finer pitch than the core's. At the core's 5.4 um only one or two straps of
+# a rail crossed an 8.4 um macro, which put 4 mV of drop inside its outline.
 define_pdn_grid -name sram -voltage_domains CORE -macro \
   -cells {fakeregfile_128x64 fakeram_256x64} -orient {R0 MX MY R180} -halo {1.0 1.0 1.0 1.0}
+add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.96 -pitch 2.16 -offset 0.3
 add_pdn_connect -grid sram -layers {M4 M5}
+add_pdn_connect -grid sram -layers {M5 M6}
 
 pdngen
 
@@ -83,7 +89,7 @@ foreach net {VDD VSS} {
 }
 
 # ---- Bumps -------------------------------------------------------------------
-# Each bump feeds the M9 straps of its bundle over its 16 um footprint, given
+# Each bump feeds the M9 straps of its column over its 16 um footprint, given
 # as points 2 um apart along each strap under it
 proc on_strap {net x y} {
   global block dbu
@@ -110,18 +116,19 @@ for {set column 0} {$column < $columns} {incr column} {
     set net [expr {$column % 2 == 0 ? "VDD" : "VSS"}]
     set x [expr {$first_x + $column * $bump_pitch}]
     set y [expr {$first_y + $row * $bump_pitch}]
-    if {![on_strap $net $x $y]} {
-      error "$net bump at ($x, $y) is not over an M9 strap of its net"
-    }
     dict incr bumps $net
-    for {set strap 0} {$strap < $bundle_count} {incr strap} {
-      set point_x [expr {$x + ($strap - ($bundle_count - 1) / 2.0) * $bundle_step}]
+    set points [llength [dict get $feeds $net]]
+    foreach shift $column_straps {
+      set point_x [expr {$x + $shift}]
       for {set step -4} {$step <= 4} {incr step} {
         set point_y [expr {$y + 2.0 * $step}]
         if {[on_strap $net $point_x $point_y]} {
           dict lappend feeds $net [list M9 [format %.3f $point_x] [format %.3f $point_y]]
         }
       }
+    }
+    if {[llength [dict get $feeds $net]] == $points} {
+      error "$net bump at ($x, $y) is not over an M9 strap of its net"
     }
   }
 }
