@@ -30,6 +30,7 @@ C2     176c592     Clock tree, repair SS and FF   +0.3      0        +8.9     --
 G1     dfded80     Grid trial on the C2 tree      --        --       --       --        --     VSS shift drop 3.73% to 1.43%
 R2     14ed59b     Detailed route, stopped in fill +0.1 (GR) 0       +22.2    0         0      328 mm wire, 499,038 vias
 R3     d309d7b     Route, final, whole sign-off   +17.4     0        met      0         0      52,149 cells, 328 mm wire
+G2     c203bae     Grid trials on the R3 layout   --        --       --       --        --     VSS function drop 4.09% to 1.92%
 =====  ==========  =============================  ========  =======  =======  ========  =====  ===========================
 
 2 Records
@@ -386,4 +387,37 @@ Cells at synthesis          45,257
 The routed layout of R3 is in ``final.png``. The IR maps in ``ir/`` are drawn
 from the voltage files of R3, sign-off's for the function workload and
 ``scripts/ir_shift.tcl``'s for the shift workload.
+
+2.13 G2: grid for the north and south bands
+---------------------------------------------
+
+The grid was rebuilt on a copy of R3's routed layout (``pdngen -ripup``, then
+the variant), and sign-off's own IR check (``signoff run --only ir`` with the
+variant's feed points) judged the function workload on it. The variant with the
+R3 grid reproduced R3's figures exactly, so the trials compare like with like.
+The results are given in the following table.
+
+=======================================================  =========  =========
+Grid variant                                             VDD drop   VSS drop
+=======================================================  =========  =========
+R3 grid, three M8 straps under each bump row              2.04%      4.09%
+M8 mesh of both rails, 1.8 um straps at 6 um              1.59%      2.38%
+As above, four M9 straps under each bump column           1.55%      2.24%
+As above, one M9 strap in each channel                    1.54%      2.19%
+As above, M5 at 2.16 um over the SRAMs                    1.28%      1.92%
+=======================================================  =========  =========
+
+With the mesh, M8 joins every M9 strap to M7 in the bands without a VSS bump,
+so the current there no longer runs 40 um through M7 alone. After the first
+three steps the worst point was ``u_window_bank_e0_b2.u_macro``, 4 mV below the
+cells around it, because only one or two M5 straps of a rail crossed the
+8.4 um macro. The last variant is the grid of ``flow/pdn.tcl`` from c203bae,
+and its worst VSS point lies at the north edge again::
+
+    clock_macro_buffer_6,VSS,M1,48.0060,135.5400,0.013427
+
+A second channel strap was dropped by pdngen without a message, as every strap
+set closer than about 2.4 um to another is. The trials moved no cell and no
+signal wire, and the M5 straps over the SRAMs overlap R3's signal wires there,
+so the grid is judged again on the layout that is routed with it.
 
