@@ -65,7 +65,8 @@ check-fourstate-fault: synth
 
 # ---- Release -----------------------------------------------------------------
 # Every stage to the hand-off views, the whole sign-off run, then each of the
-# project's own checks; every one runs, and any failure fails the target.
+# project's own checks; every one runs, and any failure fails the target. The
+# run records its figures in runs/signoff.csv, which is committed after it.
 OWN_CHECKS := check-floorplan-placed check-floorplan-fault check-scan check-scan-fault \
               check-scan-shift check-clock check-clock-fault check-cells check-cells-fault \
               check-fourstate check-fourstate-fault check-ir-shift check-ir-shift-fault ir-maps
@@ -73,7 +74,7 @@ OWN_CHECKS := check-floorplan-placed check-floorplan-fault check-scan check-scan
 .PHONY: signoff
 signoff: views
 	@status=0; \
-	$(SIGNOFF) --out build/signoff/cleome_mvr || status=1; \
+	$(SIGNOFF) --record --out build/signoff/cleome_mvr || status=1; \
 	for check in $(OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check || { echo "FAILED $$check"; status=1; }; \
 	done; \
