@@ -31,7 +31,7 @@ proc tree_buffer_nets {root_name} {
         continue
       }
       set inst [$iterm getInst]
-      if {[string match BUF* [[$inst getMaster] getName]]} {
+      if {[string match BUF* [[$inst getMaster] getName]] && ![string match clock_macro_buffer_* [$inst getName]]} {
         set output [[$inst findITerm Y] getNet]
         if {$output ne "NULL"} {
           lappend nets $output
@@ -118,6 +118,22 @@ foreach location $trunk_stops {
 }
 set trunk_end $trunk_net
 
+# ---- APB clock port ----------------------------------------------------------
+# Port buffering in global placement leaves clock ports alone, so apb_clk gets
+# its buffer at the pin here, as core_clk gets the first trunk buffer. The
+# reset synchronizer gets a buffer of its own, so that it can be delayed to
+# the APB tree behind the clock multiplexer once that tree is built.
+set apb_pin [lindex [[$block findBTerm apb_clk] getBPins] 0]
+set apb_box [$apb_pin getBBox]
+set apb_x [ord::dbu_to_microns [expr {([$apb_box xMin] + [$apb_box xMax]) / 2}]]
+set apb_y [ord::dbu_to_microns [expr {([$apb_box yMin] + [$apb_box yMax]) / 2}]]
+set apb_buffer [insert_buffer -buffer_cell BUFx4_ASAP7_75t_SL -net apb_clk \
+  -location [list $apb_x [expr {$apb_y + 2.0}]] \
+  -buffer_name apb_clk_port_buffer -net_name apb_clk_port]
+set apb_synchronizer {u_apb_reset_synchronizer.u_first/CLK u_apb_reset_synchronizer.u_second/CLK}
+insert_buffer -buffer_cell BUFx2_ASAP7_75t_SL -load_pins [get_pins $apb_synchronizer] \
+  -buffer_name apb_clk_synchronizer_buffer -net_name apb_clk_synchronizer
+
 # ---- Clock gate size ---------------------------------------------------------
 # The synthesized gates are the smallest ICG, whose delay into its own tree
 # leaves the gated registers 60 to 100 ps late, so each is upsized
@@ -135,6 +151,7 @@ foreach inst $trunk_buffers {
 foreach group {0 1 2 3} {
   [$block findInst u_group_clock_mux$group.u_cell] setPlacementStatus FIRM
 }
+[$block findInst [get_full_name $apb_buffer]] setPlacementStatus FIRM
 
 # ---- Clock nets for the tree builder -----------------------------------------
 # The trunk is left out of the list, so it is not buffered again. Every net
@@ -183,30 +200,6 @@ proc mean {values} {
   return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
 }
 
-proc driver_input_net {net} {
-  set driver [$net getFirstOutput]
-  if {$driver eq "NULL"} {
-    return NULL
-  }
-  set inst [$driver getInst]
-  if {![string match BUF* [[$inst getMaster] getName]]} {
-    return NULL
-  }
-  return [[$inst findITerm A] getNet]
-}
-
-# Mean arrival at a net's loads, which on the long upper nets of a tree is
-# well after the arrival at its driver
-proc net_arrival {net} {
-  set values {}
-  foreach iterm [$net getITerms] {
-    if {![$iterm isOutputSignal]} {
-      lappend values [arrival [pin_name $iterm]]
-    }
-  }
-  return [mean $values]
-}
-
 # ---- Group drivers -----------------------------------------------------------
 # An AO22 driving the long first wire of a subtree gives a slow edge, so a
 # strong buffer right beside each multiplexer takes the wire. It goes in after
@@ -222,10 +215,119 @@ foreach group {0 1 2 3} {
 }
 estimate_parasitics -placement
 
+# ---- Long clock wires --------------------------------------------------------
+# The tree builder leaves a few registers of a gated tree 80 to 100 um from
+# their leaf buffer, which gives them a clock edge of 60 to 75 ps at TT. Every
+# group of registers beyond the reach gets buffers along the path from its
+# driver, before the gates are fed, so that their branch delay counts. Long
+# wires into buffers and gates are left, since the next stage restores the
+# edge, and a repeater there costs a stage of insertion delay.
+set repeater_cell   BUFx12f_ASAP7_75t_SL
+set repeater_reach  [ord::microns_to_dbu 50.0]
+set repeater_radius [ord::microns_to_dbu 20.0]
+set repeater_index  0
+
+proc clock_tree_nets {roots} {
+  set nets {}
+  set pending $roots
+  while {[llength $pending] > 0} {
+    set pending [lassign $pending net]
+    if {[dict exists $nets [$net getName]]} {
+      continue
+    }
+    dict set nets [$net getName] $net
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set master [[[$iterm getInst] getMaster] getName]
+      if {[string match BUF* $master] || [string match ICG* $master]} {
+        foreach output [[$iterm getInst] getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend pending [$output getNet]
+          }
+        }
+      }
+    }
+  }
+  return [dict values $nets]
+}
+
+proc iterm_location {iterm} {
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc repeat_long_wires {roots} {
+  global repeater_cell repeater_reach repeater_radius repeater_index
+  set added 0
+  foreach net [clock_tree_nets $roots] {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    lassign [iterm_location $driver] driver_x driver_y
+    set far {}
+    foreach iterm [$net getITerms] {
+      set master [[[$iterm getInst] getMaster] getName]
+      if {[$iterm isOutputSignal] || [string match BUF* $master] || [string match ICG* $master]} {
+        continue
+      }
+      lassign [iterm_location $iterm] x y
+      if {abs($x - $driver_x) + abs($y - $driver_y) > $repeater_reach} {
+        lappend far [list $iterm $x $y]
+      }
+    }
+
+    # Far loads in groups of a common neighbourhood, each with its own chain
+    while {[llength $far] > 0} {
+      lassign [lindex $far 0] seed seed_x seed_y
+      set group {}
+      set rest {}
+      foreach entry $far {
+        lassign $entry iterm x y
+        if {abs($x - $seed_x) + abs($y - $seed_y) <= $repeater_radius} {
+          lappend group $entry
+        } else {
+          lappend rest $entry
+        }
+      }
+      set far $rest
+      set centre_x [expr {[tcl::mathop::+ {*}[lmap entry $group {lindex $entry 1}]] / [llength $group]}]
+      set centre_y [expr {[tcl::mathop::+ {*}[lmap entry $group {lindex $entry 2}]] / [llength $group]}]
+      set distance [expr {abs($centre_x - $driver_x) + abs($centre_y - $driver_y)}]
+      set stops [expr {max(1, int(ceil(double($distance) / $repeater_reach)) - 1)}]
+
+      # From the loads back to the driver, so each buffer takes the one after it
+      set loads [lmap entry $group {pin_name [lindex $entry 0]}]
+      for {set stop $stops} {$stop >= 1} {incr stop -1} {
+        set share [expr {double($stop) / ($stops + 1)}]
+        set x [ord::dbu_to_microns [expr {round($driver_x + $share * ($centre_x - $driver_x))}]]
+        set y [ord::dbu_to_microns [expr {round($driver_y + $share * ($centre_y - $driver_y))}]]
+        set buffer [insert_buffer -buffer_cell $repeater_cell -load_pins [get_pins $loads] \
+          -location [list $x $y] \
+          -buffer_name clock_repeater[incr repeater_index] -net_name clock_repeater_net$repeater_index]
+        set loads [list [get_full_name $buffer]/A]
+        incr added
+      }
+    }
+  }
+  return $added
+}
+
+set repeater_roots {}
+foreach group {0 1 2 3} {
+  lappend repeater_roots [[[$block findInst u_group_clock_mux$group.u_cell] findITerm Y] getNet]
+}
+lappend repeater_roots [[[$block findInst u_apb_clock_mux.u_cell] findITerm Y] getNet]
+set added [repeat_long_wires $repeater_roots]
+estimate_parasitics -placement
+puts "Long register clock wires: $added repeaters"
+
 # ---- Clock gates in the tree -------------------------------------------------
 # The tree builder hangs each gate at the leaf level, so the registers behind
-# it come late by the gate and its own tree. Each gate is moved up its tree
-# to the net whose arrival leaves its registers nearest the ungated ones.
+# it come late by the gate and its own tree. Each gate is moved to the net of
+# its group tree whose arrival leaves its registers nearest the ungated ones.
 set group_roots {}
 foreach group {0 1 2 3} {
   lappend group_roots [[[$block findInst u_group_clock_mux$group.u_cell] findITerm Y] getNet]
@@ -233,6 +335,7 @@ foreach group {0 1 2 3} {
 
 set ungated {}
 set gates {}
+set gate_roots {}
 foreach root $group_roots {
   set pending [list $root]
   while {[llength $pending] > 0} {
@@ -250,6 +353,7 @@ foreach root $group_roots {
         }
       } elseif {[string match $clock_gate_pattern $master]} {
         lappend gates $inst
+        dict set gate_roots [$inst getName] [$root getName]
       } elseif {![[$inst getMaster] isBlock]} {
         lappend ungated [arrival [pin_name $iterm]]
       }
@@ -259,17 +363,54 @@ foreach root $group_roots {
 set register_target [mean $ungated]
 puts [format "Ungated registers: %d, mean arrival %.1f" [llength $ungated] $register_target]
 
+# Feeds are looked for among the buffers within reach of the clock input,
+# and only where none lies within reach among all of them. A gate raised to
+# an upper net had hung on wires up to 150 um long, whose clock edge reached
+# 130 ps at TT. An SRAM buffer restores the edge for its two pins, so its
+# reach is longer.
+set gate_reach     [ord::microns_to_dbu 40.0]
+set macro_reach    [ord::microns_to_dbu 100.0]
+set wire_ps_per_um 0.25
+
+proc best_feed {root_name x y wanted reach} {
+  global wire_ps_per_um
+  set near NULL
+  set near_error -1
+  set best NULL
+  set best_error -1
+  foreach net [tree_buffer_nets $root_name] {
+    lassign [iterm_location [$net getFirstOutput]] driver_x driver_y
+    set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+    set estimate [expr {[arrival [pin_name [$net getFirstOutput]]] \
+      + $wire_ps_per_um * [ord::dbu_to_microns $distance]}]
+    set error [expr {abs($estimate - $wanted)}]
+    if {$best_error < 0 || $error < $best_error} {
+      set best_error $error
+      set best $net
+    }
+    if {$distance <= $reach && ($near_error < 0 || $error < $near_error)} {
+      set near_error $error
+      set near $net
+    }
+  }
+  if {$near ne "NULL"} {
+    return $near
+  }
+  return $best
+}
+
 # ---- SRAM clock pins on the register tree -------------------------------------
 # Each macro gets a strong buffer of its own beside its clock pin, since its
 # two clock pins load 50 fF. A macro can lie far from the registers of its
-# group, so the feed is the buffered net of the group tree whose arrival plus
-# the wire to the macro comes nearest to the registers' mean less the
-# buffer's own stage. The two figures below were read from a first tree at SS.
+# group, so the feed is the buffered net of the group tree whose arrival
+# plus the wire to the macro comes nearest to the registers' mean less the
+# buffer's own stage. The stage and the wire figure were read from a first
+# tree at SS.
 set macro_buffer      BUFx12f_ASAP7_75t_SL
 set macro_gap         [ord::microns_to_dbu 1.5]
 set macro_stage_ps    45.0
-set wire_ps_per_um    0.25
 set macro_index       0
+set macro_roots       {}
 set macro_entries     {}
 foreach entry $macro_clock_pins {
   lassign $entry inst name root_name
@@ -283,19 +424,7 @@ dict for {inst_name pins} $macro_entries {
   set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
 
   set wanted [expr {$register_target - $macro_stage_ps}]
-  set feed NULL
-  set best_error -1
-  foreach net [tree_buffer_nets $root_name] {
-    set driver [[$net getFirstOutput] getInst]
-    lassign [$driver getLocation] x y
-    set distance [ord::dbu_to_microns [expr {abs($x - $pin_x) + abs($y - $pin_y)}]]
-    set estimate [expr {[arrival [pin_name [$net getFirstOutput]]] + $wire_ps_per_um * $distance}]
-    set error [expr {abs($estimate - $wanted)}]
-    if {$best_error < 0 || $error < $best_error} {
-      set best_error $error
-      set feed $net
-    }
-  }
+  set feed [best_feed $root_name $pin_x $pin_y $wanted $macro_reach]
 
   # The buffer goes just outside the macro edge that holds the pin
   set macro_box [$inst getBBox]
@@ -307,6 +436,7 @@ dict for {inst_name pins} $macro_entries {
   set buffer_y $pin_y
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $macro_buffer] \
     clock_macro_buffer_[incr macro_index]]
+  dict set macro_roots $macro_index $root_name
   $buffer setLocation $buffer_x $buffer_y
   $buffer setPlacementStatus PLACED
   set net [odb::dbNet_create $block clock_macro_net_$macro_index]
@@ -320,28 +450,16 @@ dict for {inst_name pins} $macro_entries {
 estimate_parasitics -placement
 
 
-# A branch below a clock input moves up its tree to the buffered net whose
-# arrival brings the branch's sinks nearest the ungated registers
-proc raise_branch {input_iterm output_net target} {
+# A branch below a clock input moves to the buffered net of its group tree
+# whose arrival brings the branch's sinks nearest the ungated registers
+proc raise_branch {input_iterm output_net root_name target reach} {
   set sink_arrivals [lmap pin [clock_net_sinks $output_net] {arrival $pin}]
   if {[llength $sink_arrivals] == 0} {
     return
   }
   set branch [expr {[mean $sink_arrivals] - [arrival [pin_name $input_iterm]]}]
-  set wanted [expr {$target - $branch}]
-
-  set best_net [$input_iterm getNet]
-  set best_error [expr {abs([net_arrival $best_net] - $wanted)}]
-  # The multiplexer output is no candidate, only nets that buffers drive
-  set net [driver_input_net $best_net]
-  while {$net ne "NULL" && [driver_input_net $net] ne "NULL"} {
-    set error [expr {abs([net_arrival $net] - $wanted)}]
-    if {$error < $best_error} {
-      set best_error $error
-      set best_net $net
-    }
-    set net [driver_input_net $net]
-  }
+  lassign [iterm_location $input_iterm] x y
+  set best_net [best_feed $root_name $x $y [expr {$target - $branch}] $reach]
   if {$best_net ne [$input_iterm getNet]} {
     $input_iterm disconnect
     $input_iterm connect $best_net
@@ -349,7 +467,8 @@ proc raise_branch {input_iterm output_net target} {
 }
 
 foreach gate $gates {
-  raise_branch [$gate findITerm CLK] [[$gate findITerm GCLK] getNet] $register_target
+  raise_branch [$gate findITerm CLK] [[$gate findITerm GCLK] getNet] \
+    [dict get $gate_roots [$gate getName]] $register_target $gate_reach
 }
 estimate_parasitics -placement
 
@@ -359,7 +478,8 @@ estimate_parasitics -placement
 # on top of the leaf, so each is raised like a clock gate
 for {set index 1} {$index <= $macro_index} {incr index} {
   set buffer [$block findInst clock_macro_buffer_$index]
-  raise_branch [$buffer findITerm A] [[$buffer findITerm Y] getNet] $register_target
+  raise_branch [$buffer findITerm A] [[$buffer findITerm Y] getNet] \
+    [dict get $macro_roots $index] $register_target $macro_reach
 }
 estimate_parasitics -placement
 set macro_arrivals {}
@@ -371,6 +491,43 @@ for {set index 1} {$index <= $macro_index} {incr index} {
 }
 puts [format "SRAM clock pins: %d, arrival %.1f to %.1f" [llength $macro_arrivals] \
   [tcl::mathfunc::min {*}$macro_arrivals] [tcl::mathfunc::max {*}$macro_arrivals]]
+
+# ---- Idle tree buffers --------------------------------------------------------
+# Moving the gates leaves some buffers of the gates' own tree, and their
+# repeaters, with nothing to drive but the builder's dummy loads, and those
+# are taken out
+set removed 0
+set idle 1
+while {$idle > 0} {
+  set idle {}
+  foreach inst [$block getInsts] {
+    if {![string match clkbuf* [$inst getName]] && ![string match clock_repeater* [$inst getName]]} {
+      continue
+    }
+    set net [[$inst findITerm Y] getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set loads [lsearch -all -inline -not [lmap iterm [$net getITerms] {
+      expr {[$iterm isOutputSignal] ? "" : [[$iterm getInst] getName]}}] ""]
+    if {[llength [lsearch -all -inline -not $loads clkload*]] > 0} {
+      continue
+    }
+    lappend idle [list $inst $net $loads]
+  }
+  foreach entry $idle {
+    lassign $entry inst net loads
+    foreach name $loads {
+      odb::dbInst_destroy [$block findInst $name]
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    incr removed
+  }
+  set idle [llength $idle]
+}
+puts "Idle tree buffers removed: $removed"
+estimate_parasitics -placement
 
 # ---- Groups and reset synchronizer -------------------------------------------
 # Faster groups get SLVT buffers ahead of their multiplexer's core_clk input,
@@ -424,6 +581,14 @@ foreach group {0 1 2 3} {
 set synchronizer {u_core_reset_synchronizer.u_first/CLK u_core_reset_synchronizer.u_second/CLK}
 set added [delay_branch $synchronizer $slowest]
 puts "Reset synchronizer: $added delay buffers"
+
+# The APB reset synchronizer releases into registers clocked behind the APB
+# multiplexer and its tree, so its own clock is delayed to their mean arrival
+# to keep the release paths clear of hold buffers
+set apb_root [[[$block findInst u_apb_clock_mux.u_cell] findITerm Y] getNet]
+set apb_mean [mean [lmap pin [clock_net_sinks $apb_root] {arrival $pin}]]
+set added [delay_branch $apb_synchronizer $apb_mean]
+puts [format "APB reset synchronizer: APB registers at %.1f, %d delay buffers" $apb_mean $added]
 
 # ---- Early leaves -------------------------------------------------------------
 # The tree builder hangs some registers on buffers high in a group tree, which
