@@ -30,6 +30,7 @@ C2     176c592     Clock tree, repair SS and FF   +0.3      0        +8.9     --
 G1     dfded80     Grid trial on the C2 tree      --        --       --       --        --     VSS shift drop 3.73% to 1.43%
 R2     14ed59b     Detailed route, stopped in fill +0.1 (GR) 0       +22.2    0         0      328 mm wire, 499,038 vias
 R3     d309d7b     Route, final, whole sign-off   +17.4     0        met      0         0      52,149 cells, 328 mm wire
+C3     07f9710     Clock tree, repair SS and FF   +2.4      0        +10.0    --        --     51,027 cells, 8,341 um2
 =====  ==========  =============================  ========  =======  =======  ========  =====  ===========================
 
 2 Records
@@ -386,4 +387,59 @@ Cells at synthesis          45,257
 The routed layout of R3 is in ``final.png``. The IR maps in ``ir/`` are drawn
 from the voltage files of R3, sign-off's for the function workload and
 ``scripts/ir_shift.tcl``'s for the shift workload.
+
+2.13 C3: APB clock port and long clock wires
+--------------------------------------------
+
+Sign-off of R3 failed two clock items. The apb_clk port drove the two APB
+reset synchronizer flops and the APB clock multiplexer directly, and six
+register clock pins exceeded the 60 ps clock slew limit at TT::
+
+    apb_clk: drives 2 registers with no tree between
+    73.766 ps (at most 60), u_window_bank_e0_b0.write_address[2]_reg/CLK; 6 of 9291 pins over
+
+The port now gets a BUFx4 at its pin, and the synchronizer a buffer of its
+own. The synchronizer is then delayed to the mean arrival of the APB
+registers behind the multiplexer (196 ps at SS), since its release is
+captured there. Its release paths now hold by 49 ps at FF, against 18 ps
+(at apb_pready) on R3's tree, both on placement parasitics.
+
+The slow edges had two causes. Gated branches with few registers far from
+the rest of their gate's registers were left on a leaf buffer up to 95 um
+away (four write_address registers of ``u_window_bank_e0_b0`` at about
+(100, 76) um on a buffer at (47.8, 117.7) um). The script's own steps raised
+clock gates and fed SRAM buffers from upper nets whose drivers lay up to
+150 um away, which gave 130 ps at a gate input. Gates and SRAM buffers are
+now fed from the best-timed net of their group tree within 40 um (gates) or
+100 um (SRAM buffers), buffers left with only dummy loads are removed, and
+registers more than 50 um from their driver get repeaters before the gates
+are fed. The new ``scripts/report_clock_slew.tcl`` reads the slew at TT in
+the func mode at every register and macro clock pin. On R3's own extraction
+of the route it gave 73.8 ps at the same pin as sign-off.
+
+The results at the end of the clock tree stage are given in the following
+table. Slew is from placement parasitics, and the other figures are from
+``check_clock_tree.tcl`` and the repair reports.
+
+=====================================  ============  ============
+Figure                                 R3            C3
+=====================================  ============  ============
+Register and macro clock slew, TT      76.6 ps       37.2 ps
+Pins over 50 ps                        7             0
+Worst clock gate or buffer input, TT   132.5 ps      116.6 ps
+Insertion delay, SS                    326.3 ps      332.4 ps
+Skew, SS                               64.5 ps       70.6 ps
+Skew, FF                               56.0 ps       53.4 ps
+Setup WNS, SS                          +0.3 ps       +2.4 ps
+Hold WNS, FF                           +8.9 ps       +10.0 ps
+Hold buffers                           2,930         1,862
+Hold buffer share of cell area         2.54%         1.63%
+=====================================  ============  ============
+
+The latest sinks are now the repeated write_address registers (332.4 ps at
+SS), which cost 6 ps of skew. SRAM buffer inputs fed from 80 to 100 um away
+still read 73 to 117 ps at TT, and six clock gates on one leaf net of the
+``u_above_ram.clk`` tree 78 to 86 ps. Sign-off does not judge these inputs,
+and each of the cells restores the edge for its own sinks. The tree has not been routed or
+extracted, so the sign-off figures of this change are still to be measured.
 
