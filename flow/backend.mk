@@ -9,9 +9,10 @@ export ROUTE_THREADS
 
 # ---- Content stamps ----------------------------------------------------------
 BACKEND_TCL  := $(FLOW_TCL) flow/backend.tcl
+MODE_SDC_FILES := $(foreach mode,func mbist shift capture,constraints/$(mode).sdc)
 CTS_INPUTS   := $(BUILD)/4_place.odb $(SDC_FILES) flow/cts.tcl flow/cts_repair.tcl $(BACKEND_TCL)
 ROUTE_INPUTS := $(BUILD)/5_1_cts.odb $(SDC_FILES) flow/route.tcl $(BACKEND_TCL)
-ECO_INPUTS   := $(BUILD)/5_2_route.odb $(SDC_FILES) flow/eco.tcl flow/extract.tcl $(BACKEND_TCL)
+ECO_INPUTS   := $(BUILD)/5_2_route.odb $(SDC_FILES) $(MODE_SDC_FILES) flow/eco.tcl flow/extract.tcl $(BACKEND_TCL)
 FINAL_INPUTS := $(BUILD)/5_3_eco.odb $(SDC_FILES) flow/final.tcl flow/final_report.tcl flow/picture.tcl $(BACKEND_TCL)
 VIEW_INPUTS  := $(BUILD)/6_final.odb $(wildcard constraints/*) flow/views.tcl $(BACKEND_TCL)
 
@@ -40,7 +41,9 @@ $(BUILD)/5_1_cts.odb: $(STAMPS)/cts.sha
 $(BUILD)/5_2_route.odb: $(STAMPS)/route.sha
 	$(call run_stage,5_2_route,$(OPENROAD) flow/route.tcl)
 
-# Setup, then hold, each on the parasitics of the database before it
+# Slow, then fast, each on the parasitics of the database before it. Each
+# stage judges every sign-off mode in a session of its own and repairs and
+# routes again only where a mode misses.
 $(BUILD)/5_3_eco.odb: $(STAMPS)/eco.sha
 	$(call run_stage,5_3_extract_slow,env EXTRACT_DB=$(BUILD)/5_2_route.odb $(OPENROAD) flow/extract.tcl)
 	$(call run_stage,5_3_eco_slow,env ECO_CORNER=slow $(OPENROAD) flow/eco.tcl)

@@ -1,128 +1,425 @@
 # ============================================================================
-# eco.tcl -- timing ECO on the routed database, one corner a session
+# eco.tcl -- timing ECO on the routed database, judged per sign-off mode
 # ============================================================================
 source [file dirname [info script]]/common.tcl
 source [file dirname [info script]]/backend.tcl
 set stage_start [clock seconds]
 
-# Setup is repaired at the slow corner first, then hold at the fast corner,
-# each in a session of its own so that no clock takes the other's latency
-set corner $::env(ECO_CORNER)
-if {$corner eq "slow"} {
-  set input  $results/5_2_route.odb
-  set output $results/5_3_eco_slow.odb
-  set check  max
-} else {
-  set input  $results/5_3_eco_slow.odb
-  set output $results/5_3_eco.odb
-  set check  min
+proc setting {name default} {
+  if {[info exists ::env($name)]} {
+    return $::env($name)
+  }
+  return $default
 }
 
-open_corner_stage $input $corner
-set ::clock_tree_built 1
-read_constraints
-set_propagated_clock [all_clocks]
-set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
-set_thread_count $::env(ROUTE_THREADS)
+set corner $::env(ECO_CORNER)
+set step   [setting ECO_STEP stage]
+set modes  {func mbist shift capture}
 
-# ---- Extracted parasitics ----------------------------------------------------
-# Extraction drops the router's patches from the database in memory, so it
-# runs in a session of its own ahead of this one
-read_spef -corner $corner [file rootname $input].spef
-report_corner_timing eco_${corner}_before
+# A mode is repaired when its slack falls below the floor. The extraction
+# and the mode sessions here read the same slack as sign-off on the same
+# database, so the floor is a sign-off miss. Sign-off extracts afresh after
+# the ECO, so a repair leaves a few picoseconds of margin on what it touches.
+set setup_floor  [setting ECO_SETUP_FLOOR 0]
+set hold_floor   [setting ECO_HOLD_FLOOR 0]
+set setup_margin [setting ECO_SETUP_MARGIN 5]
+set hold_margin  [setting ECO_HOLD_MARGIN 5]
 
-# Sign-off extracts afresh, so both repairs keep a few picoseconds in hand
-set setup_margin 5
-set hold_margin  5
-set worst [corner_slack $corner $check]
-set floor [expr {$check eq "max" ? $setup_margin : $hold_margin}]
-if {$worst >= $floor} {
-  puts [format "No %s repair needed at %s: worst slack %.1f ps" \
-    [expr {$check eq "max" ? "setup" : "hold"}] $corner $worst]
-  file copy -force $input $output
+# Each sign-off mode is read in a session of its own, at one corner, so that
+# no mode's case analysis hides paths from another and no clock takes the
+# other corner's latency. The parasitics come first, because the SDC sets
+# port budgets from the clock arrivals that it measures when it is read.
+proc open_mode {database mode} {
+  global corner
+
+  open_corner_stage $database $corner
+  read_spef -corner $corner [file rootname $database].spef
+  set ::clock_tree_built 1
+  read_constraints constraints/$mode.sdc
+  set_propagated_clock [all_clocks]
+}
+
+# ============================================================================
+# One mode judged
+# ============================================================================
+if {$step eq "check"} {
+  set mode $::env(ECO_MODE)
+  open_mode $::env(ECO_DB) $mode
+
+  set report [open $::env(ECO_REPORT) w]
+  puts $report [format "%-8s %-6s %10.1f %10.1f %10.1f %10.1f" $mode $corner \
+    [corner_slack $corner max] [corner_tns $corner max] \
+    [corner_slack $corner min] [corner_tns $corner min]]
+  close $report
+  puts [exec cat $::env(ECO_REPORT)]
+  exit
+}
+
+# ============================================================================
+# One mode repaired and routed
+# ============================================================================
+if {$step eq "repair"} {
+  set mode   $::env(ECO_MODE)
+  set output $::env(ECO_OUTPUT)
+  open_mode $::env(ECO_DB) $mode
+  set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+  set_thread_count $::env(ROUTE_THREADS)
+  report_corner_timing eco_${corner}_${mode}_repair
+
+  # ---- Snapshot --------------------------------------------------------------
+  set block [ord::get_db_block]
+  proc net_pins {net} {
+    return [lsort [lmap iterm [$net getITerms] {pin_name $iterm}]]
+  }
+  set before {}
+  set pins_before {}
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getPlacementStatus]]
+  }
+  foreach net [$block getNets] {
+    if {![$net isSpecial]} {
+      dict set pins_before [$net getName] [net_pins $net]
+    }
+  }
+
+  # ---- Repair ----------------------------------------------------------------
+  remove_fillers
+  global_route -start_incremental
+  if {[corner_slack $corner max] < $setup_floor} {
+    repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+  }
+  if {[corner_slack $corner min] < $hold_floor} {
+    repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 2
+  }
+
+  # Only new and resized cells move
+  foreach inst [$block getInsts] {
+    if {[dict exists $before [$inst getName]] && [[$inst getMaster] getName] eq [lindex [dict get $before [$inst getName]] 0]} {
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  detailed_placement
+
+  # ---- Nets routed again -----------------------------------------------------
+  # A net is routed again when its pins or any of its cells changed
+  proc signal_nets {inst} {
+    set nets {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        lappend nets $net
+      }
+    }
+    return $nets
+  }
+  set changed_nets {}
+  set changed_boxes {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name]} {
+      lassign [dict get $before $name] master location status
+      $inst setPlacementStatus $status
+      if {$master eq [[$inst getMaster] getName] && $location eq [$inst getLocation]} {
+        continue
+      }
+    }
+    set box [$inst getBBox]
+    lappend changed_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    foreach net [signal_nets $inst] {
+      dict set changed_nets [$net getName] $net
+    }
+  }
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [dict exists $changed_nets [$net getName]]} {
+      continue
+    }
+    if {![dict exists $pins_before [$net getName]] || [dict get $pins_before [$net getName]] ne [net_pins $net]} {
+      dict set changed_nets [$net getName] $net
+    }
+  }
+  puts "Cells new, moved or resized: [llength $changed_boxes]"
+  puts "Nets with changed pins or cells: [dict size $changed_nets]"
+
+  # A new cell changes the pin access of the cells beside it, and the router
+  # stops on an old wire that reaches a pin at an access point that no longer
+  # exists (DRT-1231). The nets of every cell that touches a changed one, in
+  # its row or the rows above and below, are routed again too.
+  proc nets_near {boxes halo} {
+    set block [ord::get_db_block]
+    set found {}
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] isFiller] || [[$inst getMaster] isBlock]} {
+        continue
+      }
+      set box [$inst getBBox]
+      set x0 [$box xMin]
+      set y0 [$box yMin]
+      set x1 [$box xMax]
+      set y1 [$box yMax]
+      foreach area $boxes {
+        lassign $area ax0 ay0 ax1 ay1
+        if {$x0 <= $ax1 + $halo && $x1 >= $ax0 - $halo && $y0 <= $ay1 + $halo && $y1 >= $ay0 - $halo} {
+          foreach net [signal_nets $inst] {
+            dict set found [$net getName] $net
+          }
+          break
+        }
+      }
+    }
+    return $found
+  }
+  proc destroy_wires {nets} {
+    set count 0
+    dict for {name net} $nets {
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr count
+      }
+    }
+    return $count
+  }
+
+  set neighbour_nets [nets_near $changed_boxes [ord::microns_to_dbu 0.2]]
+  set route_nets [dict merge $neighbour_nets $changed_nets]
+  puts "Nets routed again, with the cells beside them: [dict size $route_nets]"
+  destroy_wires $route_nets
+  global_route -end_incremental -congestion_report_file $reports/eco_${corner}_congestion.rpt
+
+  # ---- Detailed route --------------------------------------------------------
+  # The router walks the whole die in each of its first three passes even
+  # when few nets are open, so a round stops after its first pass. Markers
+  # left over are cleared by routing their nets again in the next round, and
+  # the last round routes every signal net again from the kept guides.
+  set route_rounds [setting ECO_ROUTE_ROUNDS 4]
+  set end_iteration [setting ECO_ROUTE_END_ITER 0]
+
+  proc drc_markers {report} {
+    if {![file exists $report]} {
+      return {}
+    }
+    set markers {}
+    set channel [open $report]
+    set type ""
+    set sources {}
+    foreach line [split [read $channel] \n] {
+      if {[regexp {^\s*violation type:\s*(.*)$} $line -> type]} {
+        set sources {}
+      } elseif {[regexp {^\s*srcs:\s*(.*)$} $line -> sources]} {
+      } elseif {[regexp {bbox = \(\s*([-0-9.]+),\s*([-0-9.]+)\s*\) - \(\s*([-0-9.]+),\s*([-0-9.]+)\s*\)} $line -> x0 y0 x1 y1]} {
+        lappend markers [list $type $sources \
+          [ord::microns_to_dbu $x0] [ord::microns_to_dbu $y0] [ord::microns_to_dbu $x1] [ord::microns_to_dbu $y1]]
+      }
+    }
+    close $channel
+    return $markers
+  }
+
+  set block [ord::get_db_block]
+  for {set round 1} {1} {incr round} {
+    set round_start [clock seconds]
+    set drc_report $reports/eco_${corner}_drc_$round.rpt
+    file delete -force $drc_report
+    set command [list detailed_route -output_drc $drc_report -verbose 1]
+    if {$round < $route_rounds} {
+      lappend command -droute_end_iter $end_iteration
+    }
+    set route_output ""
+    set failed [catch {tee -variable route_output $command} message]
+    set markers [drc_markers $drc_report]
+    set seconds [expr {[clock seconds] - $round_start}]
+    if {$failed} {
+      puts "ECO route round $round stopped after $seconds s: $message"
+    } else {
+      puts "ECO route round $round: [llength $markers] markers after $seconds s"
+    }
+    if {!$failed && [llength $markers] == 0} {
+      break
+    }
+    if {$round >= $route_rounds} {
+      error "ECO route left [llength $markers] markers after $round rounds, see $drc_report"
+    }
+
+    # Nets of the markers and of the pins the router could not reach
+    set marker_nets {}
+    set boxes {}
+    foreach marker $markers {
+      lassign $marker type sources x0 y0 x1 y1
+      lappend boxes [list $x0 $y0 $x1 $y1]
+      foreach source $sources {
+        if {[regexp {^net:(.+)$} $source -> name]} {
+          set net [$block findNet $name]
+          if {$net ne "NULL" && ![$net isSpecial]} {
+            dict set marker_nets $name $net
+          }
+        }
+      }
+    }
+    foreach {-> pin} [regexp -all -inline {Pin (\S+) does not have access point} $route_output] {
+      set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+      if {$inst ne "NULL"} {
+        set box [$inst getBBox]
+        lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+    if {[llength $boxes] == 0} {
+      error "ECO route stopped with no marker or pin to route again: $message"
+    }
+    set route_nets [dict merge $marker_nets [nets_near $boxes [ord::microns_to_dbu 0.5]]]
+    if {$round + 1 == $route_rounds} {
+      set route_nets {}
+      foreach net [$block getNets] {
+        if {![$net isSpecial]} {
+          dict set route_nets [$net getName] $net
+        }
+      }
+    }
+    puts "ECO route round [expr {$round + 1}] opens [destroy_wires $route_nets] nets"
+  }
+  if {![design_is_routed]} {
+    error "unrouted nets remain after the ECO route"
+  }
+
+  # ---- Fill ------------------------------------------------------------------
+  filler_placement $fill_cells
+  check_placement -verbose -report_file_name $reports/eco_${corner}_placement.rpt
+  global_connect
+  check_supply_pins eco_$corner
+  write_db $output
+
+  report_cell_usage eco_${corner}_$mode
   puts "Stage time [expr {[clock seconds] - $stage_start}] s"
   exit
 }
 
-# ---- Repair ------------------------------------------------------------------
-# Cells that exist now keep their place unless the repair resizes them, so
-# only new and resized cells move. A net is routed again when its pins or any
-# of its cells changed, which covers buffering, pin swaps and cloning.
-set block [ord::get_db_block]
-proc net_pins {net} {
-  return [lsort [lmap iterm [$net getITerms] {pin_name $iterm}]]
-}
-set before {}
-set pins_before {}
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getPlacementStatus]]
-}
-foreach net [$block getNets] {
-  if {![$net isSpecial]} {
-    dict set pins_before [$net getName] [net_pins $net]
-  }
-}
-
-remove_fillers
-global_route -start_incremental
-if {$check eq "max"} {
-  repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+# ============================================================================
+# Stage: every mode judged, the worst one repaired, all judged again
+# ============================================================================
+# Setup at the slow corner first, then hold at the fast corner
+if {$corner eq "slow"} {
+  set input  $results/5_2_route.odb
+  set output $results/5_3_eco_slow.odb
 } else {
-  repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 2
+  set input  $results/5_3_eco_slow.odb
+  set output $results/5_3_eco.odb
 }
+set logs [file join $results logs]
+set openroad [info nameofexecutable]
+set script [info script]
 
-foreach inst [$block getInsts] {
-  if {[dict exists $before [$inst getName]] && [[$inst getMaster] getName] eq [lindex [dict get $before [$inst getName]] 0]} {
-    $inst setPlacementStatus LOCKED
+proc run_session {name settings} {
+  global logs openroad script
+
+  set saved {}
+  dict for {key value} $settings {
+    if {[info exists ::env($key)]} {
+      dict set saved $key $::env($key)
+    }
+    set ::env($key) $value
   }
+  set start [clock seconds]
+  set failed [catch {exec $openroad -no_init -exit $script > $logs/$name.log 2>@1} message]
+  dict for {key value} $settings {
+    unset ::env($key)
+  }
+  array set ::env $saved
+  if {$failed} {
+    puts [exec tail -n 30 $logs/$name.log]
+    error "$name failed, see $logs/$name.log"
+  }
+  puts "$name [expr {[clock seconds] - $start}] s"
 }
-detailed_placement
 
-set changed_nets {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name]} {
-    lassign [dict get $before $name] master location status
-    $inst setPlacementStatus $status
-    if {$master eq [[$inst getMaster] getName] && $location eq [$inst getLocation]} {
-      continue
+proc run_extract {database name} {
+  global logs openroad script
+
+  set start [clock seconds]
+  set ::env(EXTRACT_DB) $database
+  if {[catch {exec $openroad -no_init -exit [file dirname $script]/extract.tcl > $logs/$name.log 2>@1}]} {
+    error "$name failed, see $logs/$name.log"
+  }
+  puts "$name [expr {[clock seconds] - $start}] s"
+}
+
+# Worst setup and hold of each mode, as {mode {setup tns hold tns}}
+proc judge_modes {database judged_corner tag} {
+  global modes reports
+
+  set judged {}
+  foreach mode $modes {
+    set report $reports/eco_${judged_corner}_${mode}_${tag}_timing.txt
+    run_session 5_3_eco_${judged_corner}_${mode}_$tag [list ECO_STEP check \
+      ECO_CORNER $judged_corner ECO_MODE $mode ECO_DB $database ECO_REPORT $report]
+    dict set judged $mode [lrange [exec cat $report] 2 5]
+  }
+  return $judged
+}
+
+proc shortfall {slacks} {
+  global setup_floor hold_floor
+
+  lassign $slacks setup setup_tns hold hold_tns
+  return [expr {max($setup_floor - $setup, $hold_floor - $hold)}]
+}
+
+set database $input
+set before [judge_modes $database $corner before]
+set after $before
+set repaired {}
+while {1} {
+  set worst_mode ""
+  set worst 0.0
+  dict for {mode slacks} $after {
+    if {[shortfall $slacks] > $worst} {
+      set worst [shortfall $slacks]
+      set worst_mode $mode
     }
   }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set changed_nets [$net getName] $net
+  if {$worst_mode eq ""} {
+    break
+  }
+  if {[llength $repaired] == [llength $modes]} {
+    error "mode $worst_mode misses its floor by $worst ps after repairs in $repaired"
+  }
+
+  set repair_db $results/5_3_eco_${corner}_$worst_mode.odb
+  puts [format "Mode %s misses its floor by %.1f ps at %s, repaired" $worst_mode $worst $corner]
+  run_session 5_3_eco_${corner}_${worst_mode}_repair [list ECO_STEP repair \
+    ECO_MODE $worst_mode ECO_DB $database ECO_OUTPUT $repair_db]
+  run_extract $repair_db 5_3_eco_${corner}_${worst_mode}_extract
+  lappend repaired $worst_mode
+  set database $repair_db
+  set after [judge_modes $database $corner after]
+}
+
+# A hold repair at the fast corner must leave setup and hold at the slow
+# corner met in every mode
+if {$corner eq "fast" && [llength $repaired] > 0} {
+  dict for {mode slacks} [judge_modes $database slow after] {
+    lassign $slacks setup setup_tns hold hold_tns
+    puts [format "Mode %-8s slow after the fast repair: setup %.1f ps, hold %.1f ps" $mode $setup $hold]
+    if {$setup < 0 || $hold < 0} {
+      error "mode $mode misses at the slow corner after the fast repair"
     }
   }
 }
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [dict exists $changed_nets [$net getName]]} {
-    continue
-  }
-  if {![dict exists $pins_before [$net getName]] || [dict get $pins_before [$net getName]] ne [net_pins $net]} {
-    dict set changed_nets [$net getName] $net
-  }
-}
-puts "Nets routed again: [dict size $changed_nets]"
-dict for {name net} $changed_nets {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
-global_route -end_incremental -congestion_report_file $reports/eco_${corner}_congestion.rpt
-
-detailed_route -output_drc $reports/eco_${corner}_drc.rpt -verbose 1
-if {![design_is_routed]} {
-  error "unrouted nets remain after the ECO route"
-}
-
-filler_placement $fill_cells
-check_placement -verbose -report_file_name $reports/eco_${corner}_placement.rpt
-global_connect
-check_supply_pins eco_$corner
-write_db $output
 
 # ---- Reports -----------------------------------------------------------------
-report_cell_usage eco_$corner
+set summary [open $reports/eco_${corner}_modes.txt w]
+puts $summary [format "%-8s %-6s %14s %14s %14s %14s" Mode Corner "Setup before" "Hold before" "Setup after" "Hold after"]
+foreach mode $modes {
+  lassign [dict get $before $mode] setup_before - hold_before -
+  lassign [dict get $after $mode] setup_after - hold_after -
+  puts $summary [format "%-8s %-6s %14.1f %14.1f %14.1f %14.1f" $mode $corner \
+    $setup_before $hold_before $setup_after $hold_after]
+}
+puts $summary [format "Floors: setup %.1f ps, hold %.1f ps. Repair margins: setup %.1f ps, hold %.1f ps. Modes repaired: %s" \
+  $setup_floor $hold_floor $setup_margin $hold_margin [expr {[llength $repaired] > 0 ? [join $repaired ", "] : "none"}]]
+close $summary
+puts [exec cat $reports/eco_${corner}_modes.txt]
+
+if {[llength $repaired] == 0} {
+  puts "No repair needed at $corner: every mode meets its floor"
+}
+file copy -force $database $output
 puts "Stage time [expr {[clock seconds] - $stage_start}] s"
