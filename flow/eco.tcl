@@ -421,5 +421,7 @@ puts [exec cat $reports/eco_${corner}_modes.txt]
 if {[llength $repaired] == 0} {
   puts "No repair needed at $corner: every mode meets its floor"
 }
+# A copy keeps the date of its source, which make would take as stale
 file copy -force $database $output
+file mtime $output [clock seconds]
 puts "Stage time [expr {[clock seconds] - $stage_start}] s"
