@@ -132,6 +132,13 @@ Leaf buffer                 30
 Total                       300
 ==========================  ===========
 
+``apb_clk`` is buffered at its pin on the south edge and drives the APB clock
+multiplexer, whose tree clocks the APB registers. The two flops of the APB
+reset synchronizer sit on a buffer chain of their own ahead of the multiplexer,
+delayed to the mean arrival of the APB registers, because those registers
+capture the synchronizer's release. Every register and macro clock pin must
+see a clock edge of at most 60 ps at the typical corner.
+
 ``mvr_shift_clock_divider`` divides ``scan_clk`` (1.25 ns) by four into
 ``shift_clk0`` to ``shift_clk3`` with a four-flop ring, so each shift clock has a
 5 ns period and their rising edges follow 1.25 ns apart. The ring is held while
