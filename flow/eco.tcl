@@ -85,10 +85,9 @@ if {$step eq "repair"} {
   # ---- Repair ----------------------------------------------------------------
   remove_fillers
   global_route -start_incremental
-  if {[corner_slack $corner max] < $setup_floor} {
+  if {$corner eq "slow"} {
     repair_timing -setup -setup_margin $setup_margin -repair_tns 100
-  }
-  if {[corner_slack $corner min] < $hold_floor} {
+  } else {
     repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 2
   }
 
@@ -187,12 +186,12 @@ if {$step eq "repair"} {
   global_route -end_incremental -congestion_report_file $reports/eco_${corner}_congestion.rpt
 
   # ---- Detailed route --------------------------------------------------------
-  # The router walks the whole die in each of its first three passes even
-  # when few nets are open, so a round stops after its first pass. Markers
-  # left over are cleared by routing their nets again in the next round, and
-  # the last round routes every signal net again from the kept guides.
-  set route_rounds [setting ECO_ROUTE_ROUNDS 4]
-  set end_iteration [setting ECO_ROUTE_END_ITER 0]
+  # The router's own passes clear the markers of its first pass, so a round
+  # is a whole detailed_route. Stopping each round after the first pass left
+  # about a thousand markers for 74 buffers (R4), and each further round
+  # walked the whole die again. Markers left after a round have their nets
+  # routed again once more, and any left after that stop the stage.
+  set route_rounds [setting ECO_ROUTE_ROUNDS 2]
 
   proc drc_markers {report} {
     if {![file exists $report]} {
@@ -221,9 +220,6 @@ if {$step eq "repair"} {
     set drc_report $reports/eco_${corner}_drc_$round.rpt
     file delete -force $drc_report
     set command [list detailed_route -output_drc $drc_report -verbose 1]
-    if {$round < $route_rounds} {
-      lappend command -droute_end_iter $end_iteration
-    }
     set route_output ""
     set failed [catch {tee -variable route_output $command} message]
     set markers [drc_markers $drc_report]
@@ -266,14 +262,6 @@ if {$step eq "repair"} {
       error "ECO route stopped with no marker or pin to route again: $message"
     }
     set route_nets [dict merge $marker_nets [nets_near $boxes [ord::microns_to_dbu 0.5]]]
-    if {$round + 1 == $route_rounds} {
-      set route_nets {}
-      foreach net [$block getNets] {
-        if {![$net isSpecial]} {
-          dict set route_nets [$net getName] $net
-        }
-      }
-    }
     puts "ECO route round [expr {$round + 1}] opens [destroy_wires $route_nets] nets"
   }
   if {![design_is_routed]} {
@@ -378,16 +366,21 @@ while {1} {
   if {$worst_mode eq ""} {
     break
   }
-  if {[llength $repaired] == [llength $modes]} {
+  if {[llength $repaired] >= 2} {
     error "mode $worst_mode misses its floor by $worst ps after repairs in $repaired"
   }
 
-  set repair_db $results/5_3_eco_${corner}_$worst_mode.odb
-  puts [format "Mode %s misses its floor by %.1f ps at %s, repaired" $worst_mode $worst $corner]
-  run_session 5_3_eco_${corner}_${worst_mode}_repair [list ECO_STEP repair \
-    ECO_MODE $worst_mode ECO_DB $database ECO_OUTPUT $repair_db]
-  run_extract $repair_db 5_3_eco_${corner}_${worst_mode}_extract
-  lappend repaired $worst_mode
+  # The first repair times every mode's paths at once in the implementation
+  # SDC, so that one route serves them all. A mode still short after it is
+  # repaired in its own SDC.
+  set repair_sdc [expr {[llength $repaired] == 0 ? "flow" : $worst_mode}]
+  set repair_db $results/5_3_eco_${corner}_$repair_sdc.odb
+  puts [format "Mode %s misses its floor by %.1f ps at %s, repaired in the %s SDC" \
+    $worst_mode $worst $corner $repair_sdc]
+  run_session 5_3_eco_${corner}_${repair_sdc}_repair [list ECO_STEP repair \
+    ECO_MODE $repair_sdc ECO_DB $database ECO_OUTPUT $repair_db]
+  run_extract $repair_db 5_3_eco_${corner}_${repair_sdc}_extract
+  lappend repaired $repair_sdc
   set database $repair_db
   set after [judge_modes $database $corner after]
 }
