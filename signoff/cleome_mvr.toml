@@ -97,6 +97,13 @@ modes  = ["func", "mbist"]
 reason = "asserted asynchronously and released through the APB reset synchronizer"
 
 [[crossing]]
+scheme = "other"
+from   = ["*"]
+to     = ["test_so*"]
+modes  = ["func", "mbist"]
+reason = "a chain's last flop may be on apb_clk, and its scan output is read only in the scan modes, where every chain shifts on one shift clock"
+
+[[crossing]]
 scheme = "synchroniser"
 from   = ["bist_active_reg", "bist_done_reg", "bist_fail_reg", "bist_refused_reg", "core_idle_reg", "u_apb_registers.clear_toggle_reg", "u_apb_registers.commit_acknowledge[*]_reg", "u_apb_registers.commit_request[*]_reg", "u_apb_registers.decided_unexpected_sticky_reg", "u_apb_registers.result_late_sticky_reg", "u_apb_registers.start_request_reg"]
 reason = "status levels, the commit and BIST request and acknowledge levels, and the sticky-clear toggle, each through a two-flop synchronizer"
