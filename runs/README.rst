@@ -32,6 +32,7 @@ R2     14ed59b     Detailed route, stopped in fill +0.1 (GR) 0       +22.2    0 
 R3     d309d7b     Route, final, whole sign-off   +17.4     0        met      0         0      52,149 cells, 328 mm wire
 G2     c203bae     Grid trials on the R3 layout   --        --       --       --        --     VSS function drop 4.09% to 1.92%
 C3     07f9710     Clock tree, repair SS and FF   +2.4      0        +10.0    --        --     51,027 cells, 8,341 um2
+R4     ca6419d     Route; sign-off before the ECO +9.9      0        -2.9 FF  0         0      51,260 cells, 327 mm wire
 =====  ==========  =============================  ========  =======  =======  ========  =====  ===========================
 
 2 Records
@@ -476,4 +477,84 @@ still read 73 to 117 ps at TT, and six clock gates on one leaf net of the
 ``u_above_ram.clk`` tree 78 to 86 ps. Sign-off does not judge these inputs,
 and each of the cells restores the edge for its own sinks. The tree has not been routed or
 extracted, so the sign-off figures of this change are still to be measured.
+
+2.15 R4: release build with the G2 grid and the C3 tree
+--------------------------------------------------------
+
+R4 ran ``make signoff THREADS=8`` in a clean clone at ca6419d. Synthesis,
+the grid, placement, chains and the tree took 24 minutes, and routing 70
+minutes. Global route had no overflow, its repair took setup from -27.2 ps
+to -0.1 ps, and detailed routing ended at 0 markers after five passes with
+327,418 um of wire and 493,143 vias (peak 24.8 GB at 14 threads).
+
+The ECO stage judged every mode on the flow's own extraction. At SS every
+mode met setup (func +9.9 ps) and hold, so nothing was repaired. At FF
+hold missed in capture (-2.9 ps), func and mbist (-2.2 ps), all on input
+ports behind hold buffers::
+
+    capture  fast        684.1        0.0       -2.9       -8.9
+    func     fast        189.3        0.0       -2.2       -5.1
+
+The stage repaired capture alone with 74 buffers, and its route rounds
+stopped after the router's first pass, which left 991 markers after 23
+minutes. The next round opened 6,308 nets and would have walked the whole
+die again, and each of the other two modes would have needed a route of its
+own, so the stage was stopped. At 4a44171 the ECO repairs once in the
+implementation SDC, which shows the same misses (decided_entry[91] at
+-2.0 ps), and lets each route round run the router's own passes. The same
+clone ran ``make signoff`` again at that commit, which redid only the ECO
+stage, since the stamps of every earlier stage were unchanged. Its repair
+added 69 hold buffers. The first route round ran 50 minutes and reached 409
+markers in the router's third pass, where it stopped on DRT-1231 at two
+register D pins that the repair had not touched::
+
+    [ERROR DRT-1231] Pin u_distance_scaler.tx_magnitude\[8\]_reg/D does not have access point
+    ECO route round 1 stopped after 3038 s: DRT-1231
+    ECO route round 2 opens 73 nets
+
+The second round was still running when this record was written.
+
+Meanwhile the final stage, GDS and the whole sign-off ran by hand on the
+routed database before the FF repair (``build/noeco``), with the scripts of
+ca6419d. 23 checks passed, among them ir, clocks, drc, lvs, routing, power,
+gatesim, equiv and coverage. The grid, the APB clock port and the clock edge
+of C3 met their items::
+
+    drop/VDD 1.25 %, drop/VSS 1.94 % (at most 2.4)
+    clock_slew_ps = 27.99, tree/func and tree/mbist passed
+    drc_violations = 0 on 51 windows, lvs 7 of 7
+
+Five checks failed. Slack missed hold at FF in every mode, as the ECO stage
+had found, and the output hold of ``apb_pslverr`` by 1.8 ps in shift and
+capture. Electrical found one scan input over the slew limit at SS::
+
+    hold/capture/FF: -0.002904 ns (at least 0), decided_data[41] to u_vector_store.decided_entry[91]_reg/D
+    output_hold/shift/FF: -0.001821 ns (at least 0), apb_pslverr_reg/QN to apb_pslverr
+    slew/func/SS: 1 pins over; worst active_reference_poc[134]_reg/SI 0.333 ns (at most 0.32)
+
+Crossings and constrained failed on chain ends that the new placement moved
+onto APB flops. Chain 12 ends on ``apb_prdata[3]_reg`` into ``test_so[12]``,
+which fa3e119 lists as a scan output crossing again. Chain 13 starts on
+``apb_prdata[2]_reg`` behind ``test_si[13]``, whose false path in func and
+mbist left that crossing without a bound. ``scan_idle.tcl`` now bounds the
+scan inputs by one core_clk period with a hold false path. Record failed,
+since this run was not recorded. The main figures are given in the
+following table.
+
+==========================  ====================  ====================
+Figure                      R3                    R4
+==========================  ====================  ====================
+Power, function workload    113.26 mW             113.34 mW
+IR drop, VDD and VSS        2.04%, 4.09%          1.25%, 1.94%
+Worst clock slew, TT        73.8 ps               28.0 ps
+Worst setup slack           +8.3 ps               +9.9 ps
+Worst hold slack            +0.5 ps               -2.9 ps
+Wire length                 328,410 um            327,418 um
+Cell area                   8,426.2 um2           8,358.4 um2
+Placed cells                52,149                51,260
+==========================  ====================  ====================
+
+The project's clock check on R4's extraction read an insertion of 318.6 ps
+and a skew of 67.0 ps at SS (limits 350 and 80). The routed layout of R4 is
+in ``final.png``.
 

@@ -9,49 +9,51 @@ predictor with one SAD engine per predictor, adds lambda times the MVD bits and
 returns the cheapest vector. It is implemented as one flat level,
 `cleome_mvr`, in ASAP7 at 1.0 GHz with 13 SRAM macros.
 
-![Routed layout, run R3](runs/final.png)
+![Routed layout, run R4](runs/final.png)
 
-The block is **not signed off**. A release build in a clean clone of the
-repository (run R3) took the frozen RTL through synthesis, scan, the bump grid,
-placement, chain stitching, the clock tree, routing with 0 router markers, a
-hold ECO on the routed database, GDS and the hand-off views, and then ran the
-whole sign-off and the project's own checks. Sign-off met setup and hold in
-all four modes at SS and FF and passed routing, DRC, LVS, power, gate
-simulation, equivalence and crossings. The function workload's VSS drop
-(4.09% against 2.4%), the `apb_clk` port, which has no buffer and no tree, and
-the clock slew at six pins are open, and the ECO stage's hold route did not
-finish, so the sign-off run judged the database before it. Each open item is
-listed with its figure in `signoff/pending`.
+The block is **not signed off**. A release build in a clean clone (run R4)
+took the frozen RTL through synthesis, scan, the bump grid, placement, chain
+stitching, the clock tree and routing with 0 router markers. Sign-off of that
+routed layout, with the final stage and GDS built from it by the same
+scripts, passed 23 checks, among them IR drop, clocks, DRC, LVS, routing,
+power, gate simulation, equivalence and coverage. Hold at FF misses by up to
+2.9 ps in every mode and one scan input exceeds the slew limit at SS. The
+ECO stage that repairs the hold misses was stopped once, changed, and was
+still routing its repair when the run was recorded. The two chain-end
+crossings that R4 failed are mended in the configuration and the SDC, and
+no run has judged those changes yet. Each open item is listed with its figure
+in `signoff/pending`.
 
 ## Targets and results
 
-Each figure names the run of the Cleome-MVR run table (in `runs/`) that made it and that run's
-commit.
+Each figure names the run of the Cleome-MVR run table (in `runs/`) that made
+it and that run's commit.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Setup and hold, every mode, SS and FF, extracted | slack >= 0 | setup +8.3 ps, hold +0.5 ps worst over func, mbist, shift and capture at both corners | R3, d309d7b |
-| Setup at SS, func, flow's own extraction | WNS >= 0 | +17.4 ps after routing | R3, d309d7b |
-| Router markers after detailed route | 0 | 0 after five passes, 328 mm of wire | R3, d309d7b |
-| Global route overflow | 0 | 0 on every layer | R3, d309d7b |
-| core_clk insertion delay, extracted | <= 350 ps | 300.0 ps at SS, 207.9 ps at FF | R3, d309d7b |
-| core_clk skew, extracted | <= 80 ps | 55.0 ps at SS, 46.7 ps at FF | R3, d309d7b |
-| Clock slew at TT | <= 60 ps | 73.8 ps at 6 of 9,291 pins, missed | R3, d309d7b |
-| SLVT share of cells | <= 25% | 6.7% | R3, d309d7b |
-| Hold buffer area | < 8% of cells | 2.54% | R3, d309d7b |
-| Static IR drop, function workload | <= 2.4% at its power | VDD 2.04%, VSS 4.09%, missed | R3, d309d7b |
-| Static IR drop, shift workload | <= 3% at 1.25 x power | VDD 0.69%, VSS 1.43% | R3, d309d7b |
+| Setup, every mode, SS and FF, extracted | slack >= 0 | +9.9 ps worst over func, mbist, shift and capture | R4, ca6419d |
+| Hold, every mode, SS and FF, extracted | slack >= 0 | -2.9 ps at FF (decided_data[41] to decided_entry[91]), missed before the ECO | R4, ca6419d |
+| Router markers after detailed route | 0 | 0 after five passes, 327 mm of wire | R4, ca6419d |
+| Global route overflow | 0 | 0 on every layer | R4, ca6419d |
+| core_clk insertion delay, extracted | <= 350 ps | 318.6 ps at SS | R4, ca6419d |
+| core_clk skew, extracted | <= 80 ps | 67.0 ps at SS | R4, ca6419d |
+| Clock slew at TT | <= 60 ps | 28.0 ps worst | R4, ca6419d |
+| Data slew at SS | <= 320 ps | 333 ps at one scan input, missed | R4, ca6419d |
+| SLVT share of cells | <= 25% | 6.9% (3,489 cells) | R4, ca6419d |
+| Hold buffer area | < 8% of cells | 1.79% | R4, ca6419d |
+| Static IR drop, function workload | <= 2.4% at its power | VDD 1.25%, VSS 1.94% at 113.34 mW | R4, ca6419d |
+| Static IR drop, shift workload | <= 3% at 1.25 x power | VDD 0.29%, VSS 0.63% | R4, ca6419d |
 | Scan chains | 16, lengths within 2% | 16 chains of 580 and 581 flops | SC2, 3c23461 |
 | Scan flops per shift clock | <= 26% | 25.02% at most | SC2, 3c23461 |
 | Result latency | <= 12 cycles | 11 | bench workload, dcfc3c6 |
 | Cycles per region and field x P | <= 2048 | 256 x 8 = 2048 | bench workload, dcfc3c6 |
 | Utilization at sizing | 53% | 52.9% | P1, a0b286f |
 | Outline | 1.3:1, long east-west | 175.50 x 135.00 um core, 179.82 x 139.32 um die | P1, a0b286f |
-| Cells | about 50,000, at most 100,000 | 45,257 at synthesis, 52,149 routed | R3, d309d7b |
+| Cells | about 50,000, at most 100,000 | 45,257 at synthesis, 51,260 routed | R4, ca6419d |
 
 The IR maps of both workloads are in `runs/ir/`, drawn by `scripts/ir_map.py`
 from the voltage files of sign-off's IR check (function) and of
-`scripts/ir_shift.tcl` (shift), both on the R3 layout.
+`scripts/ir_shift.tcl` (shift), both on the R4 layout before the ECO.
 
 The block is one flat level, so its flat timing is its own timing. The SRAM
 views are typical-only, so every figure that involves a macro rests on an
