@@ -537,7 +537,10 @@ onto APB flops. Chain 12 ends on ``apb_prdata[3]_reg`` into ``test_so[12]``,
 which fa3e119 lists as a scan output crossing again. Chain 13 starts on
 ``apb_prdata[2]_reg`` behind ``test_si[13]``, whose false path in func and
 mbist left that crossing without a bound. ``scan_idle.tcl`` now bounds the
-scan inputs by one core_clk period with a hold false path. Record failed,
+scan inputs by one core_clk period with a hold false path. Sign-off's
+``constrained``, ``exceptions`` and ``sdc`` checks, run alone with that SDC
+on the same layout, passed 33 of 33, 3 of 3 and 40 of 40 items, and its
+``crossings`` check with fa3e119's entry passed 11 of 11. Record failed,
 since this run was not recorded. The main figures are given in the
 following table.
 

@@ -20,8 +20,9 @@ power, gate simulation, equivalence and coverage. Hold at FF misses by up to
 2.9 ps in every mode and one scan input exceeds the slew limit at SS. The
 ECO stage that repairs the hold misses was stopped once, changed, and was
 still routing its repair when the run was recorded. The two chain-end
-crossings that R4 failed are mended in the configuration and the SDC, and
-no run has judged those changes yet. Each open item is listed with its figure
+crossings that R4 failed are mended in the configuration and the SDC. Both passed
+sign-off's crossings, constrained, exceptions and sdc checks, run alone on
+the same layout. Each open item is listed with its figure
 in `signoff/pending`.
 
 ## Targets and results
@@ -35,8 +36,8 @@ it and that run's commit.
 | Hold, every mode, SS and FF, extracted | slack >= 0 | -2.9 ps at FF (decided_data[41] to decided_entry[91]), missed before the ECO | R4, ca6419d |
 | Router markers after detailed route | 0 | 0 after five passes, 327 mm of wire | R4, ca6419d |
 | Global route overflow | 0 | 0 on every layer | R4, ca6419d |
-| core_clk insertion delay, extracted | <= 350 ps | 318.6 ps at SS | R4, ca6419d |
-| core_clk skew, extracted | <= 80 ps | 67.0 ps at SS | R4, ca6419d |
+| core_clk insertion delay, extracted | <= 350 ps | 318.6 ps at SS, 214.3 ps at FF | R4, ca6419d |
+| core_clk skew, extracted | <= 80 ps | 67.0 ps at SS, 48.7 ps at FF | R4, ca6419d |
 | Clock slew at TT | <= 60 ps | 28.0 ps worst | R4, ca6419d |
 | Data slew at SS | <= 320 ps | 333 ps at one scan input, missed | R4, ca6419d |
 | SLVT share of cells | <= 25% | 6.9% (3,489 cells) | R4, ca6419d |
