@@ -557,6 +557,12 @@ Cell area                   8,426.2 um2           8,358.4 um2
 Placed cells                52,149                51,260
 ==========================  ====================  ====================
 
+A trial on the same database swapped L and SL cells on the worst hold paths
+of capture to their R twins, which changes no wire. Seventeen swaps took
+capture at FF from -2.9 ps to -0.3 ps, and the path left at
+``decided_entry[91]`` held only R cells. Swaps ahead of any buffer would keep
+most of an ECO off the router.
+
 The project's clock check on R4's extraction read an insertion of 318.6 ps
 and a skew of 67.0 ps at SS (limits 350 and 80). The routed layout of R4 is
 in ``final.png``.
