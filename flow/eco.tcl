@@ -232,6 +232,9 @@ if {$step eq "repair"} {
     if {!$failed && [llength $markers] == 0} {
       break
     }
+    if {$round >= $route_rounds && $failed} {
+      error "ECO route stopped in round $round of $route_rounds: $message"
+    }
     if {$round >= $route_rounds} {
       error "ECO route left [llength $markers] markers after $round rounds, see $drc_report"
     }

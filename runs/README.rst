@@ -512,7 +512,16 @@ register D pins that the repair had not touched::
     ECO route round 1 stopped after 3038 s: DRT-1231
     ECO route round 2 opens 73 nets
 
-The second round was still running when this record was written.
+The second round, with the nets of those pins opened, reached 824 markers in
+its third pass and stopped on DRT-1231 at another untouched pin, so the stage
+failed and ``make signoff`` ended there after 116 minutes::
+
+    [ERROR DRT-1231] Pin u_sad_engine_e0.difference\[959\]_reg/SE does not have access point
+    ECO route round 2 stopped after 3209 s: DRT-1231
+    make: *** [flow/backend.mk:51: build/flow/5_3_eco.odb] Error 1
+
+The stage's last message then read "left 0 markers", because the router had
+written no marker report; it now names the router's own error.
 
 Meanwhile the final stage, GDS and the whole sign-off ran by hand on the
 routed database before the FF repair (``build/noeco``), with the scripts of

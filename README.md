@@ -18,8 +18,9 @@ routed layout, with the final stage and GDS built from it by the same
 scripts, passed 23 checks, among them IR drop, clocks, DRC, LVS, routing,
 power, gate simulation, equivalence and coverage. Hold at FF misses by up to
 2.9 ps in every mode and one scan input exceeds the slew limit at SS. The
-ECO stage that repairs the hold misses was stopped once, changed, and was
-still routing its repair when the run was recorded. The two chain-end
+ECO stage that repairs the hold misses was stopped once and changed, and
+its second form failed in its route on a router error (DRT-1231) at pins
+that the repair had not touched, so `make signoff` ended at the ECO stage. The two chain-end
 crossings that R4 failed are mended in the configuration and the SDC. Both passed
 sign-off's crossings, constrained, exceptions and sdc checks, run alone on
 the same layout. Each open item is listed with its figure
