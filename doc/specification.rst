@@ -291,3 +291,23 @@ South      ``test_`` (shift clock)        2.5                    2.5
 The only exceptions are the crossings between ``apb_clk`` and ``core_clk``,
 bounded by one core_clk period, and the static test controls, each with its
 reason in the constraints.
+
+Repair margins are set by how far each estimate lies from the extraction of
+the routed layout. The margins and the differences that set them are given
+in the following table (differences measured on run R4).
+
+===========================  ==============================  ===============  ==========
+Repair                       Parasitics                      Difference (R4)  Margin
+===========================  ==============================  ===============  ==========
+Hold after the clock tree    Placement estimate, FF          12.9 ps or more  10 ps
+Hold before routing          Global route, FF, every mode    7.7 ps           15 ps
+Slew before routing          Global route, SS                7%               10%
+Hold in the ECO              Extraction, FF, every mode      none             5 ps
+===========================  ==============================  ===============  ==========
+
+Hold at FF is repaired in a session with the fast corner alone, first in the
+implementation SDC and then in each mode's SDC, because with both corners
+loaded a divided shift clock takes the slow latency up to its divider. A hold
+miss left on the routed layout is met first by swapping LVT and SLVT cells on
+the path to RVT, which moves no wire. Cells on a setup path with less than
+30 ps of slack at SS are not swapped.

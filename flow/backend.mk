@@ -11,7 +11,7 @@ export ROUTE_THREADS
 BACKEND_TCL  := $(FLOW_TCL) flow/backend.tcl
 MODE_SDC_FILES := $(foreach mode,func mbist shift capture,constraints/$(mode).sdc)
 CTS_INPUTS   := $(BUILD)/4_place.odb $(SDC_FILES) flow/cts.tcl flow/cts_repair.tcl $(BACKEND_TCL)
-ROUTE_INPUTS := $(BUILD)/5_1_cts.odb $(SDC_FILES) flow/route.tcl $(BACKEND_TCL)
+ROUTE_INPUTS := $(BUILD)/5_1_cts.odb $(SDC_FILES) $(MODE_SDC_FILES) flow/route.tcl $(BACKEND_TCL)
 ECO_INPUTS   := $(BUILD)/5_2_route.odb $(SDC_FILES) $(MODE_SDC_FILES) flow/eco.tcl flow/extract.tcl $(BACKEND_TCL)
 FINAL_INPUTS := $(BUILD)/5_3_eco.odb $(SDC_FILES) flow/final.tcl flow/final_report.tcl flow/picture.tcl $(BACKEND_TCL)
 VIEW_INPUTS  := $(BUILD)/6_final.odb $(wildcard constraints/*) flow/views.tcl $(BACKEND_TCL)
@@ -38,8 +38,17 @@ $(BUILD)/5_1_cts.odb: $(STAMPS)/cts.sha
 	$(call run_stage,5_1_cts_slow,env REPAIR_CORNER=slow $(OPENROAD) flow/cts_repair.tcl)
 	$(call run_stage,5_1_cts_fast,env REPAIR_CORNER=fast $(OPENROAD) flow/cts_repair.tcl)
 
+# Global route with slew and setup repair at the slow corner; hold repair at
+# the fast corner in the implementation SDC, then in each sign-off mode's SDC,
+# one session each; setup checked again, detailed route and fill
 $(BUILD)/5_2_route.odb: $(STAMPS)/route.sha
-	$(call run_stage,5_2_route,$(OPENROAD) flow/route.tcl)
+	$(call run_stage,5_2_route_global,env ROUTE_STEP=global $(OPENROAD) flow/route.tcl)
+	$(call run_stage,5_2_route_hold_flow,env ROUTE_STEP=hold ROUTE_SDC=flow ROUTE_INPUT=$(BUILD)/5_2_route_global.odb ROUTE_OUTPUT=$(BUILD)/5_2_route_hold_flow.odb $(OPENROAD) flow/route.tcl)
+	$(call run_stage,5_2_route_hold_func,env ROUTE_STEP=hold ROUTE_SDC=func ROUTE_INPUT=$(BUILD)/5_2_route_hold_flow.odb ROUTE_OUTPUT=$(BUILD)/5_2_route_hold_func.odb $(OPENROAD) flow/route.tcl)
+	$(call run_stage,5_2_route_hold_mbist,env ROUTE_STEP=hold ROUTE_SDC=mbist ROUTE_INPUT=$(BUILD)/5_2_route_hold_func.odb ROUTE_OUTPUT=$(BUILD)/5_2_route_hold_mbist.odb $(OPENROAD) flow/route.tcl)
+	$(call run_stage,5_2_route_hold_shift,env ROUTE_STEP=hold ROUTE_SDC=shift ROUTE_INPUT=$(BUILD)/5_2_route_hold_mbist.odb ROUTE_OUTPUT=$(BUILD)/5_2_route_hold_shift.odb $(OPENROAD) flow/route.tcl)
+	$(call run_stage,5_2_route_hold_capture,env ROUTE_STEP=hold ROUTE_SDC=capture ROUTE_INPUT=$(BUILD)/5_2_route_hold_shift.odb ROUTE_OUTPUT=$(BUILD)/5_2_route_hold.odb $(OPENROAD) flow/route.tcl)
+	$(call run_stage,5_2_route,env ROUTE_STEP=detail $(OPENROAD) flow/route.tcl)
 
 # Slow, then fast, each on the parasitics of the database before it. Each
 # stage judges every sign-off mode in a session of its own and repairs and

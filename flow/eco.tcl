@@ -24,6 +24,9 @@ set setup_floor  [setting ECO_SETUP_FLOOR 0]
 set hold_floor   [setting ECO_HOLD_FLOOR 0]
 set setup_margin [setting ECO_SETUP_MARGIN 5]
 set hold_margin  [setting ECO_HOLD_MARGIN 5]
+# A hold swap slows a cell by a few picoseconds at the slow corner, so cells
+# on setup paths with less slack than this are not swapped
+set swap_guard   [setting ECO_SWAP_GUARD 30]
 
 # Each sign-off mode is read in a session of its own, at one corner, so that
 # no mode's case analysis hides paths from another and no clock takes the
@@ -52,6 +55,124 @@ if {$step eq "check"} {
     [corner_slack $corner min] [corner_tns $corner min]]
   close $report
   puts [exec cat $::env(ECO_REPORT)]
+
+  # Cells on a setup path with little slack at this corner, which a hold
+  # swap must leave alone
+  if {[info exists ::env(ECO_GUARD)]} {
+    set guarded {}
+    foreach path [find_timing_paths -path_delay max -corner $corner -group_path_count 100000 \
+                    -endpoint_path_count 1 -slack_max $swap_guard] {
+      foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        if {[get_property $pin direction] eq "output" && ![$pin is_top_level_port]} {
+          dict set guarded [get_full_name [get_cells -of_objects $pin]] 1
+        }
+      }
+    }
+    set channel [open $::env(ECO_GUARD) w]
+    puts $channel [join [dict keys $guarded] \n]
+    close $channel
+    puts "[dict size $guarded] cells on setup paths under $swap_guard ps in $mode"
+  }
+  exit
+}
+
+# ============================================================================
+# Hold repaired by threshold swaps in one mode
+# ============================================================================
+# Each flavour of a kit cell has the same outline and pins, so a swap from
+# LVT or SLVT to RVT slows a cell without moving a wire: the database stays
+# routed and its parasitics stay valid. On each path under the hold margin,
+# the data cell nearest its start that is not RVT, not sequential, not on a
+# clock net and not on a slow-corner setup path under the guard is swapped,
+# one cell a path a round, until no path is under the margin or no cell is
+# left to swap.
+if {$step eq "swap"} {
+  set mode   $::env(ECO_MODE)
+  set output $::env(ECO_OUTPUT)
+  open_mode $::env(ECO_DB) $mode
+  set db    [ord::get_db]
+  set block [ord::get_db_block]
+
+  set guarded {}
+  foreach file [glob -nocomplain -directory $::env(ECO_GUARD_DIR) *.txt] {
+    foreach name [split [exec cat $file] \n] {
+      if {$name ne ""} {
+        dict set guarded $name 1
+      }
+    }
+  }
+  puts "[dict size $guarded] cells guarded by slow-corner setup paths"
+
+  proc swap_target {inst} {
+    set master [$inst getMaster]
+    if {[$master isSequential] || [$master isBlock] || [$inst isDoNotTouch]} {
+      return ""
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {[$iterm isOutputSignal] && $net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+        return ""
+      }
+    }
+    if {[regsub {_ASAP7_75t_(SL|L)$} [$master getName] {_ASAP7_75t_R} slower]} {
+      return $slower
+    }
+    return ""
+  }
+
+  set swaps {}
+  for {set round 1} {$round <= 10} {incr round} {
+    set paths [find_timing_paths -path_delay min -corner $corner -group_path_count 2000 \
+                 -endpoint_path_count 1 -slack_max $hold_margin]
+    set changed 0
+    foreach path $paths {
+      set start [get_full_name [get_property $path startpoint]]
+      set started 0
+      foreach point [get_property $path points] {
+        set pin  [get_property $point pin]
+        set name [get_full_name $pin]
+        if {!$started} {
+          set started [expr {$name eq $start}]
+          continue
+        }
+        if {[get_property $pin direction] ne "output" || [$pin is_top_level_port]} {
+          continue
+        }
+        set cell [get_full_name [get_cells -of_objects $pin]]
+        if {[dict exists $guarded $cell]} {
+          continue
+        }
+        set inst [$block findInst $cell]
+        if {$inst eq "NULL"} {
+          continue
+        }
+        set slower [swap_target $inst]
+        if {$slower eq ""} {
+          continue
+        }
+        lappend swaps [list $cell [[$inst getMaster] getName] $slower]
+        $inst swapMaster [$db findMaster $slower]
+        incr changed
+        break
+      }
+    }
+    puts "Swap round $round: [llength $paths] paths under $hold_margin ps, $changed cells swapped"
+    if {$changed == 0} {
+      break
+    }
+  }
+
+  set report [open $reports/eco_${corner}_${mode}_swaps.txt w]
+  foreach swap $swaps {
+    puts $report [join $swap "  "]
+  }
+  close $report
+  report_corner_timing eco_${corner}_${mode}_swap
+  report_checks -path_delay min -group_path_count 10 -format end > $reports/eco_${corner}_${mode}_swap_endpoints.txt
+  write_db $output
+  puts "Threshold swaps in $mode: [llength $swaps]"
+  puts "Stage time [expr {[clock seconds] - $stage_start}] s"
   exit
 }
 
@@ -357,45 +478,95 @@ set database $input
 set before [judge_modes $database $corner before]
 set after $before
 set repaired {}
-while {1} {
+set notes {}
+
+proc worst_miss {judged} {
   set worst_mode ""
   set worst 0.0
-  dict for {mode slacks} $after {
+  dict for {mode slacks} $judged {
     if {[shortfall $slacks] > $worst} {
       set worst [shortfall $slacks]
       set worst_mode $mode
     }
   }
+  return [list $worst_mode $worst]
+}
+
+# ---- Threshold swaps ---------------------------------------------------------
+# Hold misses at the fast corner are first met by swaps, which need no
+# routing. Each mode that misses gets one swap session in its own SDC, worst
+# first, guarded by every mode's slow-corner setup paths.
+if {$corner eq "fast" && [lindex [worst_miss $after] 0] ne ""} {
+  set guard_dir $results/eco_guard
+  file delete -force $guard_dir
+  file mkdir $guard_dir
+  foreach mode $modes {
+    run_session 5_3_eco_slow_${mode}_guard [list ECO_STEP check ECO_CORNER slow ECO_MODE $mode \
+      ECO_DB $database ECO_REPORT $reports/eco_slow_${mode}_guard_timing.txt \
+      ECO_GUARD $guard_dir/$mode.txt]
+  }
+  set missing {}
+  dict for {mode slacks} $after {
+    if {[shortfall $slacks] > 0} {
+      lappend missing [list $mode [shortfall $slacks]]
+    }
+  }
+  foreach entry [lsort -real -decreasing -index 1 $missing] {
+    set mode [lindex $entry 0]
+    set swap_db $results/5_3_eco_${corner}_swap_$mode.odb
+    run_session 5_3_eco_${corner}_${mode}_swap [list ECO_STEP swap ECO_MODE $mode \
+      ECO_DB $database ECO_OUTPUT $swap_db ECO_GUARD_DIR $guard_dir]
+    # The wires are those of the database before, and so are the parasitics
+    file copy -force [file rootname $database].spef [file rootname $swap_db].spef
+    set database $swap_db
+  }
+  lappend repaired swaps
+  set after [judge_modes $database $corner swap]
+}
+
+# ---- Buffers -----------------------------------------------------------------
+while {1} {
+  lassign [worst_miss $after] worst_mode worst
   if {$worst_mode eq ""} {
     break
   }
-  if {[llength $repaired] >= 2} {
-    error "mode $worst_mode misses its floor by $worst ps after repairs in $repaired"
+  if {[llength [lsearch -all -inline -not $repaired swaps]] >= 2} {
+    lappend notes [format "mode %s still misses its floor by %.1f ps after repairs in %s; sign-off judges it" \
+      $worst_mode $worst [join $repaired ", "]]
+    break
   }
 
   # The first repair times every mode's paths at once in the implementation
   # SDC, so that one route serves them all. A mode still short after it is
   # repaired in its own SDC.
-  set repair_sdc [expr {[llength $repaired] == 0 ? "flow" : $worst_mode}]
+  set repair_sdc [expr {[lsearch $repaired flow] < 0 ? "flow" : $worst_mode}]
   set repair_db $results/5_3_eco_${corner}_$repair_sdc.odb
   puts [format "Mode %s misses its floor by %.1f ps at %s, repaired in the %s SDC" \
     $worst_mode $worst $corner $repair_sdc]
-  run_session 5_3_eco_${corner}_${repair_sdc}_repair [list ECO_STEP repair \
-    ECO_MODE $repair_sdc ECO_DB $database ECO_OUTPUT $repair_db]
+  # A repair whose route fails is given up, and the database before it goes
+  # on, so that sign-off judges and lists what is left
+  if {[catch {run_session 5_3_eco_${corner}_${repair_sdc}_repair [list ECO_STEP repair \
+        ECO_MODE $repair_sdc ECO_DB $database ECO_OUTPUT $repair_db]} message]} {
+    lappend notes "repair in the $repair_sdc SDC given up: $message; the database before it goes on"
+    break
+  }
   run_extract $repair_db 5_3_eco_${corner}_${repair_sdc}_extract
   lappend repaired $repair_sdc
   set database $repair_db
   set after [judge_modes $database $corner after]
 }
 
-# A hold repair at the fast corner must leave setup and hold at the slow
-# corner met in every mode
+# A repair at the fast corner must leave setup and hold at the slow corner
+# met in every mode; a miss there is reported for sign-off to judge
+set slow_after {}
 if {$corner eq "fast" && [llength $repaired] > 0} {
-  dict for {mode slacks} [judge_modes $database slow after] {
+  set slow_after [judge_modes $database slow after]
+  dict for {mode slacks} $slow_after {
     lassign $slacks setup setup_tns hold hold_tns
     puts [format "Mode %-8s slow after the fast repair: setup %.1f ps, hold %.1f ps" $mode $setup $hold]
     if {$setup < 0 || $hold < 0} {
-      error "mode $mode misses at the slow corner after the fast repair"
+      lappend notes [format "mode %s misses at the slow corner after the fast repair: setup %.1f ps, hold %.1f ps" \
+        $mode $setup $hold]
     }
   }
 }
@@ -409,8 +580,15 @@ foreach mode $modes {
   puts $summary [format "%-8s %-6s %14.1f %14.1f %14.1f %14.1f" $mode $corner \
     $setup_before $hold_before $setup_after $hold_after]
 }
-puts $summary [format "Floors: setup %.1f ps, hold %.1f ps. Repair margins: setup %.1f ps, hold %.1f ps. Modes repaired: %s" \
+puts $summary [format "Floors: setup %.1f ps, hold %.1f ps. Repair margins: setup %.1f ps, hold %.1f ps. Repairs: %s" \
   $setup_floor $hold_floor $setup_margin $hold_margin [expr {[llength $repaired] > 0 ? [join $repaired ", "] : "none"}]]
+dict for {mode slacks} $slow_after {
+  lassign $slacks setup - hold -
+  puts $summary [format "%-8s %-6s setup %.1f ps, hold %.1f ps after the fast repair" $mode slow $setup $hold]
+}
+foreach note $notes {
+  puts $summary "NOT MET: $note"
+}
 close $summary
 puts [exec cat $reports/eco_${corner}_modes.txt]
 
