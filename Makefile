@@ -75,7 +75,8 @@ FLOORPLAN_INPUTS := $(BUILD)/1_synth.v $(SDC_FILES) flow/floorplan.tcl $(FLOW_TC
 SCAN_INPUTS      := $(BUILD)/2_floorplan.odb flow/scan.tcl $(FLOW_TCL)
 PDN_INPUTS       := $(BUILD)/3_1_scan.odb flow/pdn.tcl $(FLOW_TCL)
 GLOBAL_INPUTS    := $(BUILD)/3_2_pdn.odb $(SDC_FILES) flow/global_place.tcl $(FLOW_TCL)
-CHAINS_INPUTS    := $(BUILD)/4_1_global_place.odb flow/scan_chains.tcl $(FLOW_TCL)
+CHAINS_INPUTS    := $(BUILD)/4_1_global_place.odb flow/scan_chains.tcl \
+                    constraints/scan_port_groups.tcl $(FLOW_TCL)
 PLACE_INPUTS     := $(BUILD)/4_2_scan_chains.odb $(SDC_FILES) constraints/func.sdc \
                     flow/place.tcl flow/picture.tcl flow/report_mode.tcl $(FLOW_TCL)
 

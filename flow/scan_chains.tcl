@@ -201,13 +201,10 @@ foreach flop $flops {
 }
 
 # ---- Port registers ----------------------------------------------------------
-# Shift and capture time each function port on one shift clock, as in
-# ports_scan_function.tcl, so every register that the port reaches through
-# combinational cells is held in that clock's group with its whole cluster.
-set port_groups {
-  2 {source_* window_* fetch_* result_*}
-  3 {band_* decided_* apb_p*}
-}
+# Shift and capture time each function port on one shift clock, so every
+# register that the port reaches through combinational cells is held in that
+# clock's group with its whole cluster.
+source [file dirname [info script]]/../constraints/scan_port_groups.tcl
 
 proc is_register {inst} {
   set master [$inst getMaster]
@@ -246,7 +243,7 @@ proc port_registers {bterm} {
 }
 
 set cluster_group {}
-foreach {g patterns} $port_groups {
+foreach {g patterns} $scan_port_groups {
   foreach bterm [$block getBTerms] {
     set name [$bterm getName]
     set matched 0
@@ -717,7 +714,7 @@ proc flop_name {inst} {
 set report [open $reports/scan_chains.txt w]
 puts $report [format "%-34s %8d" "Scan flops" $flop_total]
 puts $report [format "%-34s %8d" "APB flops (group $apb_group)" [llength $apb_flops]]
-foreach {g patterns} $port_groups {
+foreach {g patterns} $scan_port_groups {
   puts $report [format "%-34s %8d" "Flops held for ports of group $g" [llength $held($g)]]
 }
 puts $report [format "%-34s %8d" "Flops kept in their RTL group" $kept_total]
