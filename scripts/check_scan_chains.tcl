@@ -259,6 +259,148 @@ foreach inst [$block getInsts] {
   }
 }
 
+# ---- Port registers ----------------------------------------------------------
+# Scan modes time each function port on its group's shift clock, so every
+# register at the port must be clocked by that group. Tracing passes through
+# every cell that is not a register, as the stitching does, which covers the
+# buffers that repair and the clock tree add.
+source [file dirname [info script]]/../constraints/scan_port_groups.tcl
+
+proc is_register {inst} {
+  set master [$inst getMaster]
+  return [expr {[$master isBlock] || [regexp {^(DFF|SDF|ICG|DLL|DHL)} [$master getName]]}]
+}
+
+proc register_clocks {inst} {
+  set clocks {}
+  foreach iterm [$inst getITerms] {
+    if {[regexp {^(CLK|clk|rclk|wclk)$} [[$iterm getMTerm] getName]]} {
+      lappend clocks $iterm
+    }
+  }
+  return $clocks
+}
+
+# Registers behind an input port or ahead of an output port
+proc port_registers {bterm} {
+  set forward [expr {[$bterm getIoType] eq "INPUT"}]
+  set registers {}
+  set seen {}
+  set pending [list [$bterm getNet]]
+  while {[llength $pending] > 0} {
+    set pending [lassign $pending net]
+    if {$net eq "NULL" || [dict exists $seen $net]} {
+      continue
+    }
+    dict set seen $net 1
+    foreach iterm [$net getITerms] {
+      if {$forward ? ![$iterm isInputSignal] : ![$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[is_register $inst]} {
+        dict set registers $inst 1
+        continue
+      }
+      foreach next [$inst getITerms] {
+        if {$forward ? [$next isOutputSignal] : [$next isInputSignal]} {
+          lappend pending [$next getNet]
+        }
+      }
+    }
+  }
+  return [dict keys $registers]
+}
+
+# The reset synchronizers sit ahead of the ready outputs. Their clocks come
+# straight from core_clk and apb_clk, which case analysis stops in scan modes,
+# so they are counted apart and not judged.
+proc on_function_clock {iterm} {
+  set source [pin_source $iterm]
+  return [expr {[string match *dbBTerm* $source] && [$source getName] in {core_clk apb_clk}}]
+}
+
+set port_faults 0
+proc port_fault {text} {
+  global port_faults
+  incr port_faults
+  if {$port_faults <= 10} {
+    fault $text
+  }
+}
+
+set judged  {}
+set stopped {}
+foreach {g patterns} $scan_port_groups {
+  set port_count     0
+  set register_count 0
+  foreach pattern $patterns {
+    set matched($pattern) 0
+  }
+
+  foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    set hit 0
+    foreach pattern $patterns {
+      if {[string match $pattern $name]} {
+        incr matched($pattern)
+        set hit 1
+      }
+    }
+    if {!$hit} {
+      continue
+    }
+    incr port_count
+    set side [expr {[$bterm getIoType] eq "INPUT" ? "behind input" : "ahead of output"}]
+
+    foreach register [port_registers $bterm] {
+      if {[dict exists $judged "$g $register"]} {
+        continue
+      }
+      dict set judged "$g $register" 1
+
+      set clocks [register_clocks $register]
+      if {[llength $clocks] == 0} {
+        port_fault "[flop_name $register] $side $name of group $g has no clock pin"
+      }
+      set on_group 0
+      foreach clock $clocks {
+        set clock_net [$clock getNet]
+        if {![info exists net_clock($clock_net)]} {
+          set net_clock($clock_net) [clock_group $clock]
+        }
+        set found $net_clock($clock_net)
+        if {$found eq $g} {
+          incr on_group
+        } elseif {$found eq "" && [on_function_clock $clock]} {
+          dict set stopped [flop_name $register] 1
+        } elseif {$found eq ""} {
+          port_fault "[flop_name $register] $side $name of group $g is on no shift clock"
+        } else {
+          port_fault "[flop_name $register] $side $name of group $g is clocked by shift_clk$found"
+        }
+      }
+      if {$on_group > 0} {
+        incr register_count
+      }
+    }
+  }
+
+  foreach pattern $patterns {
+    if {$matched($pattern) == 0} {
+      fault "port pattern $pattern of group $g matches no port"
+    }
+  }
+  if {$register_count == 0} {
+    fault "ports of group $g reach no register"
+  }
+  set port_total($g)     $port_count
+  set register_total($g) $register_count
+}
+if {$port_faults > 10} {
+  fault "[expr {$port_faults - 10}] more faults at port registers"
+}
+
 # ---- Lengths and shares ------------------------------------------------------
 set total [llength $scan_flops]
 set lengths {}
@@ -295,6 +437,15 @@ for {set g 0} {$g < $group_count} {incr g} {
 }
 if {$clock_faults == 0 && $enable_faults == 0 && [llength $unchained] == 0} {
   pass "all $total scan flops chained, each on its group's clock and scan enable"
+}
+if {$port_faults == 0} {
+  foreach {g patterns} $scan_port_groups {
+    pass "$register_total($g) registers at $port_total($g) ports of group $g, each on shift_clk$g"
+  }
+}
+if {[dict size $stopped] > 0} {
+  pass "[dict size $stopped] port registers on core_clk or apb_clk alone, stopped in scan modes\
+    ([join [dict keys $stopped] {, }])"
 }
 
 if {[llength $faults] > 0} {
