@@ -143,11 +143,18 @@ SCAN_DB := $(BUILD)/4_2_scan_chains.odb
 check-scan: scan_chains
 	SCAN_DB=$(SCAN_DB) $(OPENROAD) scripts/check_scan_chains.tcl
 
-# The check must fail on a flop moved into another group's chain and on a
-# chain cut open
+# The check must fail on a flop moved into another group's chain, on a chain
+# cut open and on a port register traded into another group, each with its
+# own message
+SCAN_FAULTS := \
+  'move:^FAIL  .* of chain 15 is not clocked by group 3$$' \
+  'cut:^FAIL  chain 3 ends after 99 flops without reaching' \
+  'swap:^FAIL  result_valid_reg .* of group 2 is clocked by shift_clk0$$'
+
 check-scan-fault: scan_chains
 	@mkdir -p build/faults
-	@for fault in move cut; do \
+	@for case in $(SCAN_FAULTS); do \
+	  fault=$${case%%:*}; message=$${case#*:}; \
 	  SCAN_DB=$(SCAN_DB) FAULT=$$fault FAULT_DB=build/faults/scan_$$fault.odb \
 	    $(OPENROAD) tests/scan/break_chain.tcl > build/faults/scan_$$fault.log 2>&1 || exit 1; \
 	  if SCAN_DB=build/faults/scan_$$fault.odb $(OPENROAD) scripts/check_scan_chains.tcl \
@@ -156,7 +163,10 @@ check-scan-fault: scan_chains
 	  fi; \
 	  grep -q "^SCAN CHAINS FAIL" build/faults/check_scan_$$fault.log || \
 	    { echo "check_scan_chains gave no verdict on the $$fault fault"; exit 1; }; \
+	  grep -Eq "$$message" build/faults/check_scan_$$fault.log || \
+	    { echo "check_scan_chains failed the $$fault fault without its message"; exit 1; }; \
 	  echo "check_scan_chains fails on the $$fault fault, as it must"; \
+	  grep -E "$$message" build/faults/check_scan_$$fault.log | head -n 1; \
 	done
 
 check-scan-shift: scan_chains
