@@ -165,6 +165,12 @@ Ports                                              Shift clock
 
 Every scan flop that a port reaches through combinational cells is placed in
 the group of that port's shift clock, so no port path crosses between groups.
+The scan-mode constraints, the chain stitching and the chain check read this
+table from ``constraints/scan_port_groups.tcl``. The check traces every register
+at each port, through any buffers added by repair, and fails on one clocked by
+another group. The two reset synchronizers ahead of the ready outputs are
+exempt, because their clocks (``core_clk`` and ``apb_clk``) are stopped in scan
+modes.
 The flops of one clock gate always share a group, and so do all APB flops, so
 such a flop brings its whole cluster with it. After placement the remaining
 scan flops are cut by location into four regions, each the size that its

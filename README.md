@@ -94,7 +94,7 @@ minutes on four threads, beside a routing run (commit 2ef348b).
 | Target | Does |
 |---|---|
 | `make place` | Synthesis, floorplan, scan flops, power grid, placement, scan chains, repair |
-| `make check-scan`, `check-scan-shift` | Chain lengths and shares, and a shift simulation of every chain |
+| `make check-scan`, `check-scan-shift` | Chain lengths and shares, port registers on their port's shift clock, and a shift simulation of every chain |
 | `make check-floorplan`, `check-cells` | Floorplan, pin and scan targets; SLVT and hold-buffer shares |
 | `make cts`, `route`, `eco`, `final`, `views` | Clock tree and repair, routing, timing ECO on the routed database, final layout and GDS, hand-off views |
 | `make check-clock`, `check-ir-shift`, `ir-maps` | core_clk insertion and skew at SS and FF; shift workload IR drop; IR maps of both workloads |
