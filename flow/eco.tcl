@@ -521,7 +521,7 @@ if {$corner eq "fast" && [lindex [worst_miss $after] 0] ne ""} {
     set database $swap_db
   }
   lappend repaired swaps
-  set after [judge_modes $database $corner swap]
+  set after [judge_modes $database $corner swapped]
 }
 
 # ---- Buffers -----------------------------------------------------------------
