@@ -14,26 +14,27 @@ setup at SS (0.63 V, 100 C) in the func mode with 5% OCV and 30 ps uncertainty,
 from placement parasitics and ideal clocks unless the row says otherwise. Area
 is the core area. A dash means the stage did not produce the figure.
 
-=====  ==========  =============================  ========  =======  =======  ========  =====  ===========================
-Run    Commit      Stage reached                  WNS (ps)  TNS      Hold     Overflow  DRC    Area and cells
-=====  ==========  =============================  ========  =======  =======  ========  =====  ===========================
-S1     423e478     Synthesis, P = 8               --        --       --       --        --     45,489 cells, 11,749 um2
-S2     252cf44     Synthesis, P = 4 (trial copy)  --        --       --       --        --     32,613 cells, 9,697 um2
-P1     a0b286f     Detailed placement             +20.7     0        --       0 (trial) --     23,692 um2 core, 47,209 cells
-P2     91480d2     Placement, all-clock SDC       +12.0     0        --       --        --     as P1
-SC1    c3fe3aa     Scan chains, placement         -2.8      --       --       --        --     16 chains of 580 and 581
-F1     132b445     Whole sign-off, placed         --        --       --       --        --     13 checks pass, 16 fail
-C1     a5678ce     Clock tree, repair SS and FF   +2.2      0        +8.4     --        --     54,641 cells, 8,613 um2
-R1     f4afcf1     Detailed route, stopped        -32.5     -680     +11.8    0         10,078 54,641 cells, 414 mm wire
-SC2    3c23461     Scan groups by port, placement -2.0      -2       --       --        --     16 chains of 580 and 581
-C2     176c592     Clock tree, repair SS and FF   +0.3      0        +8.9     --        --     52,116 cells, 8,423 um2
-G1     dfded80     Grid trial on the C2 tree      --        --       --       --        --     VSS shift drop 3.73% to 1.43%
-R2     14ed59b     Detailed route, stopped in fill +0.1 (GR) 0       +22.2    0         0      328 mm wire, 499,038 vias
-R3     d309d7b     Route, final, whole sign-off   +17.4     0        met      0         0      52,149 cells, 328 mm wire
-G2     c203bae     Grid trials on the R3 layout   --        --       --       --        --     VSS function drop 4.09% to 1.92%
-C3     07f9710     Clock tree, repair SS and FF   +2.4      0        +10.0    --        --     51,027 cells, 8,341 um2
-R4     ca6419d     Route; sign-off before the ECO +9.9      0        -2.9 FF  0         0      51,260 cells, 327 mm wire
-=====  ==========  =============================  ========  =======  =======  ========  =====  ===========================
+===  =======  ===============================  =========  ====  ==========  =========  ======  ================================
+Run  Commit   Stage reached                    WNS (ps)   TNS   Hold        Overflow   DRC     Area and cells
+===  =======  ===============================  =========  ====  ==========  =========  ======  ================================
+S1   423e478  Synthesis, P = 8                 --         --    --          --         --      45,489 cells, 11,749 um2
+S2   252cf44  Synthesis, P = 4 (trial copy)    --         --    --          --         --      32,613 cells, 9,697 um2
+P1   a0b286f  Detailed placement               +20.7      0     --          0 (trial)  --      23,692 um2 core, 47,209 cells
+P2   91480d2  Placement, all-clock SDC         +12.0      0     --          --         --      as P1
+SC1  c3fe3aa  Scan chains, placement           -2.8       --    --          --         --      16 chains of 580 and 581
+F1   132b445  Whole sign-off, placed           --         --    --          --         --      13 checks pass, 16 fail
+C1   a5678ce  Clock tree, repair SS and FF     +2.2       0     +8.4        --         --      54,641 cells, 8,613 um2
+R1   f4afcf1  Detailed route, stopped          -32.5      -680  +11.8       0          10,078  54,641 cells, 414 mm wire
+SC2  3c23461  Scan groups by port, placement   -2.0       -2    --          --         --      16 chains of 580 and 581
+C2   176c592  Clock tree, repair SS and FF     +0.3       0     +8.9        --         --      52,116 cells, 8,423 um2
+G1   dfded80  Grid trial on the C2 tree        --         --    --          --         --      VSS shift drop 3.73% to 1.43%
+R2   14ed59b  Detailed route, stopped in fill  +0.1 (GR)  0     +22.2       0          0       328 mm wire, 499,038 vias
+R3   d309d7b  Route, final, whole sign-off     +17.4      0     met         0          0       52,149 cells, 328 mm wire
+G2   c203bae  Grid trials on the R3 layout     --         --    --          --         --      VSS function drop 4.09% to 1.92%
+C3   07f9710  Clock tree, repair SS and FF     +2.4       0     +10.0       --         --      51,027 cells, 8,341 um2
+R4   ca6419d  Route; sign-off before the ECO   +9.9       0     -2.9 FF     0          0       51,260 cells, 327 mm wire
+H1   a8c87dc  Hold at GR on the R4 tree        +0.2 (GR)  0     +15.0 (GR)  --         --      52,693 cells, 1,424 hold buffers
+===  =======  ===============================  =========  ====  ==========  =========  ======  ================================
 
 2 Records
 =========
@@ -576,3 +577,57 @@ The project's clock check on R4's extraction read an insertion of 318.6 ps
 and a skew of 67.0 ps at SS (limits 350 and 80). The routed layout of R4 is
 in ``final.png``.
 
+2.16 H1: hold before routing and threshold swaps, on R4's databases
+-------------------------------------------------------------------
+
+R4 showed two estimates that read better than the extraction of the routed
+layout. At FF, global-route parasitics gave ``decided_entry[91]`` +5.5 ps of
+hold in the implementation SDC, where sign-off read -2.2 ps in func. At SS
+they gave the SI pin of ``active_reference_poc[134]_reg`` a slew of
+311.4 ps, where sign-off read 333 ps against 320 ps. The tree's hold repair
+at 10 ps on placement parasitics had left that endpoint at -2.9 ps.
+
+The route stage (a8c87dc) therefore runs in sessions. A slow session routes
+globally and repairs slew 10% under its limit and then setup. Five fast
+sessions repair hold at a 15 ps margin on global-route parasitics, in the
+implementation SDC and then in the SDC of func, mbist, shift and capture. A
+last slow session routes globally again, repairs any setup that the hold
+buffers cost and starts detailed routing. These sessions ran on R4's tree
+database (``5_1_cts.odb``) up to the start of detailed routing, which was
+stopped to leave the cores to R5. The hold sessions found and repaired the
+following endpoints.
+
+=================  ===============  ===========  ==================  =======
+SDC                Hold before      Endpoints    Buffers inserted    Time
+=================  ===============  ===========  ==================  =======
+Implementation     +0.3 ps          1,513        1,318               566 s
+func               +8.0 ps          81           78                  102 s
+mbist              +13.8 ps         13           12                  83 s
+shift              -0.2 ps          2            3                   90 s
+capture            +11.4 ps         18           13                  134 s
+=================  ===============  ===========  ==================  =======
+
+Each session ended at +15.0 ps. The hold buffers came to 2.99% of the cell
+area (52,693 cells). The global session repaired five slew misses with ten
+buffers and took setup from -27.2 ps to -0.1 ps. The last session's fresh
+global route read -8.1 ps of setup, and its repair took that to +0.2 ps
+with one buffer and eleven resized cells.
+
+The ECO's threshold swaps ran on R4's routed database with a hold floor of
+-1 ps, so that the stage stopped short of a buffer repair. Sixty-two cells
+went from LVT or SLVT to RVT, none of them on a setup path under 30 ps at SS,
+and no wire moved::
+
+    Mode     Corner   Setup before    Hold before    Setup after     Hold after
+    func     fast            189.3           -2.2          189.3            0.4
+    mbist    fast            189.3           -2.2          189.3            0.4
+    capture  fast            684.1           -2.9          684.1           -0.3
+    func     slow   setup 9.9 ps, hold 24.7 ps after the fast repair
+
+Capture kept -0.3 ps at ``decided_entry[91]``, whose path then held only
+RVT cells. The swapped database was not signed off. The shift session of the
+stage read +1.0 ps where sign-off read -2.9 ps. Sign-off reads the kit's
+sequential views with the enable conditions of the clock gates removed,
+while the flow reads them as shipped, so in shift, where every gate's SE is
+held at 1, the flow leaves the registers behind clock gates untimed. The
+capture SDC times the same D paths and showed the same miss.
