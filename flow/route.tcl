@@ -128,6 +128,13 @@ read_constraints
 set_propagated_clock [all_clocks]
 report_corner_timing route_detail_before
 
+# Hold buffers at the fast corner change the loads and input slews of the
+# nets they join, so slew is repaired again at the slow corner (R5: a
+# test_mode branch of 19 loads read 327 ps after the hold sessions)
+repair_design -slew_margin 10
+reroute_changes detail_design
+estimate_parasitics -global_routing
+
 # A hold buffer that cost setup at the slow corner is repaired here, on the
 # same global route that detailed routing follows
 if {[corner_slack slow max] < 0} {
