@@ -313,9 +313,9 @@ Hold in the ECO              Extraction, FF, every mode      none             5 
 
 Hold at FF is repaired in a session with the fast corner alone, first in the
 implementation SDC and then in each mode's SDC, because with both corners
-loaded a divided shift clock takes the slow latency up to its divider. Slew
-is repaired at SS after the first global route and again after the hold
-repair, since hold buffers change the loads and input slews of the nets they
-join. A hold miss left on the routed layout is met first by swapping LVT and SLVT cells on
-the path to RVT, which moves no wire. Cells on a setup path with less than
-30 ps of slack at SS are not swapped.
+loaded a divided shift clock takes the slow latency up to its divider. Slew is
+repaired at SS after the first global route and again after the hold repair,
+since hold buffers change the loads and input slews of the nets they join. A
+hold miss left on the routed layout is met first by swapping LVT and SLVT
+cells on the path to RVT, which moves no wire. Cells on a setup path with less
+than 30 ps of slack at SS are not swapped.
