@@ -86,7 +86,10 @@ $(VIEWS)/stamp: $(STAMPS)/views.sha $(BUILD)/6_final.gds
 	$(call run_stage,6_views_lef,env VIEW=lef $(OPENROAD) flow/views.tcl)
 	$(call run_stage,6_views_slow,env VIEW=slow $(OPENROAD) flow/views.tcl)
 	$(call run_stage,6_views_fast,env VIEW=fast $(OPENROAD) flow/views.tcl)
-	$(foreach mode,func mbist shift capture,$(call run_stage,6_views_sdc_$(mode),env VIEW=$(mode) $(OPENROAD) flow/views.tcl))
+	$(call run_stage,6_views_sdc_func,env VIEW=func $(OPENROAD) flow/views.tcl)
+	$(call run_stage,6_views_sdc_mbist,env VIEW=mbist $(OPENROAD) flow/views.tcl)
+	$(call run_stage,6_views_sdc_shift,env VIEW=shift $(OPENROAD) flow/views.tcl)
+	$(call run_stage,6_views_sdc_capture,env VIEW=capture $(OPENROAD) flow/views.tcl)
 	cp $(BUILD)/6_final.gds $(BUILD)/6_final.v $(BUILD)/6_final_slow.spef $(BUILD)/6_final_fast.spef $(VIEWS)/
 	@touch $@
 
