@@ -34,6 +34,8 @@ G2   c203bae  Grid trials on the R3 layout     --         --    --          --  
 C3   07f9710  Clock tree, repair SS and FF     +2.4       0     +10.0       --         --      51,027 cells, 8,341 um2
 R4   ca6419d  Route; sign-off before the ECO   +9.9       0     -2.9 FF     0          0       51,260 cells, 327 mm wire
 H1   a8c87dc  Hold at GR on the R4 tree        +0.2 (GR)  0     +15.0 (GR)  --         --      52,693 cells, 1,424 hold buffers
+R5   8eb78cf  Route sessions, stopped          +0.3 (GR)  0     +15.0 (GR)  0          --      52,698 cells, slew 327 ps at GR
+R6   fdc36f2  Release build, whole sign-off    +14.0      0     +6.1 FF     0          0       52,703 cells, 330 mm wire
 ===  =======  ===============================  =========  ====  ==========  =========  ======  ================================
 
 2 Records
@@ -631,3 +633,89 @@ sequential views with the enable conditions of the clock gates removed,
 while the flow reads them as shipped, so in shift, where every gate's SE is
 held at 1, the flow leaves the registers behind clock gates untimed. The
 capture SDC times the same D paths and showed the same miss.
+
+2.17 R5 and R6: release builds with hold met before routing
+-----------------------------------------------------------
+
+R5 ran ``make signoff THREADS=8`` in a clean clone at 8eb78cf, with the
+route sessions of H1 and the port-group chain check. The five hold sessions
+repaired hold in every SDC to +15 ps, much as in H1 (1,428 buffers). The
+last session's global route then found eleven pins over the slew limit, all
+on one test_mode branch of 19 loads (``place5362``, the group clock
+multiplexers' selects and the divider's set and reset)::
+
+    _73760_/B2                            320.00  326.62   -6.62 (VIOLATED)
+    u_group_clock_mux2.u_cell/B2          320.00  323.79   -3.79 (VIOLATED)
+
+The hold buffers had changed the loads and input slews of that net after
+the global session's slew repair. R5 was stopped early in detailed routing,
+and fdc36f2 runs ``repair_design`` with the same 10% margin in the last
+session. On R5's hold database that repair mended two nets with four
+buffers and left no pin over the limit.
+
+R6 ran ``make signoff THREADS=8`` in a clean clone at fdc36f2. Synthesis to
+the tree took 23 minutes, the global and hold sessions 19 minutes, and the
+last session with detailed routing 69 minutes. Detailed routing ended at 0
+markers after five passes, with 329,717 um of wire and 499,295 vias (peak
+24.8 GB at 14 threads). The ECO stage found every mode met at both corners
+and repaired nothing::
+
+    func     fast            192.2            6.1          192.2            6.1
+    capture  fast            692.5            6.1          692.5            6.1
+    Floors: setup 0.0 ps, hold 0.0 ps. ... Repairs: none
+
+The make run then stopped at the views on a recipe error. The \$(foreach)
+over the four mode SDCs put four run_stage calls on one shell line::
+
+    /bin/sh: 1: Syntax error: word unexpected
+    make: *** [flow/backend.mk:89: build/flow/views/stamp] Error 2
+
+That rule had never run under make, since R3 and R4 built their views by
+hand. 5bf867b writes the four calls out, and ``make signoff`` in the same
+clone redid only the views, since every stage's stamp was unchanged, and
+went on to sign-off and the project's checks.
+
+That sign-off run passed 25 checks and met every item of slack and
+electrical. It failed slack, electrical and record only on the rows that
+the pending list still held for them::
+
+    FAIL  slack        78 of 79 items passed, 767 s
+            fail pending/*: nothing fails under the pending row cleome_mvr:slack: remove the row
+    hold/func/FF: 0.006073 ns (at least 0), u_vector_store.band_buffer[0].entry[31]_reg/QN to u_band_ram_c0.u_macro/wd_in[31]
+    slew/func/SS: 0 pins over; worst _58231_/Y 0.2875 ns (at most 0.32)
+
+With those rows removed (383c4b8), the whole sign-off ran again on R6's
+build, from a clone of that commit, with ``--record``. It passed every
+check that had anything to judge::
+
+    SIGNOFF PASS cleome_mvr: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+Lock was not applicable because the clone has no copy of the locked limits
+beside it. Run alone from the repository, ``signoff run --only lock``
+passed 2 of 2 items. Record was not applicable because no figures were on
+record, and this run wrote its 18 figures to ``signoff.csv``.
+
+The main figures are given in the following table.
+
+==========================  ====================  ====================
+Figure                      R4                    R6
+==========================  ====================  ====================
+Worst setup slack, SS       +9.9 ps               +14.0 ps
+Worst hold slack, FF        -2.9 ps               +6.1 ps
+Worst data slew, SS         333 ps                287.5 ps
+Worst clock slew, TT        28.0 ps               27.5 ps
+IR drop, VDD and VSS        1.25%, 1.94%          1.25%, 1.94%
+Power, function workload    113.34 mW             113.37 mW
+Wire length                 327,418 um            329,717 um
+Cell area                   8,358.4 um2           8,464.8 um2
+Placed cells                51,260                52,703
+Hold buffer area            1.79%                 2.99%
+==========================  ====================  ====================
+
+The project's own checks all passed on R6 and each planted fault failed as
+it must. ``check-clock`` read 318.0 ps of insertion and 68.2 ps of skew at
+SS, and 214.8 ps and 49.7 ps at FF. ``check-cells`` read 6.7% SLVT and hold
+buffers at 3.00% of the cell area. The shift workload's IR drop at 1.25
+times its power was 0.29% (VDD) and 0.63% (VSS). The report excerpts of R6
+are in ``r6/``. The routed layout of R6 is in ``final.png`` and its IR maps
+are in ``ir/``.
