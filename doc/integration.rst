@@ -11,9 +11,9 @@ Cleome-MVR integration notes
 
 ``cleome_mvr`` is one flat hard block in ASAP7 with 13 kit SRAM macros inside.
 Its outline is fixed at 179.82 x 139.32 um (core 175.50 x 135.00 um). Signals
-use M1 to M7, and M8 and M9 carry only VDD and VSS. The block is not signed off
-yet. The open items are listed in the block's pending list, and the figures
-below name the run that gave them.
+use M1 to M7, and M8 and M9 carry only VDD and VSS. The block is signed off
+on run R6 (layout built at fdc36f2). The project's own open items are listed
+in the block's pending list.
 
 2 Views
 =======
