@@ -85,8 +85,8 @@ lock,design,bench,coverage,mutants`, the flow through global placement (which
 stops on an unconstrained endpoint, a constraint that matches nothing, an
 illegal macro or an unconnected supply) and the chain stitching, `signoff run --early` on the placed
 database, `scripts/check_floorplan.tcl`, the scan chain check, and the planted
-faults of both checks. From a clean clone with an empty HOME it took 24.7
-minutes on four threads, beside a routing run (commit 2ef348b).
+faults of both checks. From a clean clone with an empty HOME it took 18.1
+minutes on four threads (commit 5a0c0b3).
 
 | Target | Does |
 |---|---|
