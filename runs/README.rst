@@ -664,7 +664,7 @@ and repaired nothing::
     capture  fast            692.5            6.1          692.5            6.1
     Floors: setup 0.0 ps, hold 0.0 ps. ... Repairs: none
 
-The make run then stopped at the views on a recipe error. The \$(foreach)
+The make run then stopped at the views on a recipe error. The ``$(foreach)``
 over the four mode SDCs put four run_stage calls on one shell line::
 
     /bin/sh: 1: Syntax error: word unexpected
