@@ -24,9 +24,36 @@ proc read_corner_libraries {{corners {}}} {
   define_corners {*}$corners
   foreach corner $corners {
     foreach lib [concat [corner_libs [dict get $corner_library $corner]] $macro_libs] {
-      read_liberty -corner $corner $lib
+      read_liberty -corner $corner [ungated_view $lib]
     }
   }
+}
+
+# The kit's clock gates pass a rising edge only under their when condition,
+# so with SE held at 1 (shift) the timer leaves every register behind a gate
+# untimed. Sign-off reads the gates without the condition, and so does the
+# flow, from a run-time copy of each sequential view.
+proc ungated_view {lib} {
+  global results
+  if {![string match *_SEQ_* [file tail $lib]]} {
+    return $lib
+  }
+  set copy [file join $results liberty [file tail $lib]]
+  if {![file exists $copy]} {
+    file mkdir [file dirname $copy]
+    set source [open $lib]
+    set text [read $source]
+    close $source
+    set conditions [regsub -all -line {^\s*when : "\(ENA\) \+ \(!ENA \* SE\)";$} $text {} text]
+    if {$conditions == 0} {
+      error "$lib: no clock gate condition found to remove"
+    }
+    set target [open $copy.tmp w]
+    puts -nonewline $target $text
+    close $target
+    file rename -force $copy.tmp $copy
+  }
+  return $copy
 }
 
 proc open_corner_stage {database {corners {}}} {
