@@ -319,3 +319,8 @@ since hold buffers change the loads and input slews of the nets they join. A
 hold miss left on the routed layout is met first by swapping LVT and SLVT
 cells on the path to RVT, which moves no wire. Cells on a setup path with less
 than 30 ps of slack at SS are not swapped.
+
+Every back-end session reads the kit's sequential views without the clock
+gates' enable condition, as sign-off does. As shipped, a gate whose SE is held
+at 1 passes no rising edge in the timer, so in shift the registers behind a
+gate would be left untimed and their hold unrepaired.

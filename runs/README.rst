@@ -36,6 +36,7 @@ R4   ca6419d  Route; sign-off before the ECO   +9.9       0     -2.9 FF     0   
 H1   a8c87dc  Hold at GR on the R4 tree        +0.2 (GR)  0     +15.0 (GR)  --         --      52,693 cells, 1,424 hold buffers
 R5   8eb78cf  Route sessions, stopped          +0.3 (GR)  0     +15.0 (GR)  0          --      52,698 cells, slew 327 ps at GR
 R6   fdc36f2  Release build, whole sign-off    +14.0      0     +6.1 FF     0          0       52,703 cells, 330 mm wire
+V1   9b3500f  Ungated views on R6's databases  --         --    +6.1 FF     --         --      shift GR hold: 11 buffers, not 3
 ===  =======  ===============================  =========  ====  ==========  =========  ======  ================================
 
 2 Records
@@ -719,3 +720,37 @@ buffers at 3.00% of the cell area. The shift workload's IR drop at 1.25
 times its power was 0.29% (VDD) and 0.63% (VSS). The report excerpts of R6
 are in ``r6/``. The routed layout of R6 is in ``final.png`` and its IR maps
 are in ``ir/``.
+
+2.18 V1: clock gates without their enable condition, on R6's databases
+----------------------------------------------------------------------
+
+f0e0c78 merges the run-time copies of the kit's sequential views without
+the clock gates' ``when`` condition into every back-end session, as sign-off
+reads them. Before the merge, two sessions of that flow (branch icg-views,
+9b3500f) ran side by side at 4 threads each on copies of R6's databases.
+
+The shift hold session at global route, on R6's database after the mbist
+session, found 9 endpoints where R6's own session had found 2, and repaired
+them with 11 buffers in place of 3. R6's session::
+
+    fast            694.7          0.0         -0.2         -0.2
+    [INFO RSZ-0046] Found 2 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 3 hold buffers.
+
+The V1 session::
+
+    fast            694.7          0.0         -5.2         -5.2
+    [INFO RSZ-0046] Found 9 endpoints with hold violations.
+        final |       0 |      11 |            0 |    +0.0% |  15.006 |   0.000 | u_band_ram_c1.u_macro/wd_in[35]
+    [INFO RSZ-0032] Inserted 11 hold buffers.
+
+The ECO stage's shift judge at FF, on R6's extracted layout, read +6.1 ps of
+hold, which is what sign-off read for R6 in shift (``hold/shift/FF: 0.006073
+ns``, at ``u_band_ram_c0.u_macro/wd_in[31]``), where R6's flow had read
++7.0 ps::
+
+    shift    fast        692.5        0.0        7.0        0.0     (R6)
+    shift    fast        692.5        0.0        6.1        0.0     (V1)
+
+Neither session's database was routed or signed off. The release run after
+this commit carries the change through routing.
