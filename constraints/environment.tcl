@@ -3,7 +3,11 @@
 # ============================================================================
 
 # ---- Drive and load ----------------------------------------------------------
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+# The block's timing views are written without it, since the model would
+# otherwise count the driving cell into every arc (see the views stage)
+if {![info exists ::views_without_drive] || !$::views_without_drive} {
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 4.0 [all_outputs]
 
 # ---- On-chip variation -------------------------------------------------------

@@ -16,12 +16,16 @@ if {$view eq "lef"} {
 
 # ---- Timing model ------------------------------------------------------------
 # One corner a session, because with both loaded the fast model takes the slow
-# clock-to-output. The port drivers are taken off, since the model would
-# otherwise count the clock port's driving cell into every arc.
+# clock-to-output. The SDC is read without its driving cell, since the model
+# would otherwise count the port driver into every arc: with the driving cell
+# set and a zero drive resistance on top, R6's fast model had 2.4 ps more
+# clock-to-output and 2.2 ps more clock-tree path than without it, because
+# the timer uses a driving cell wherever one is set.
 if {$view in $corner_names} {
   open_corner_stage $results/6_final.odb $view
   read_spef -corner $view $results/6_final_$view.spef
   set ::clock_tree_built 1
+  set ::views_without_drive 1
   read_sdc constraints/func.sdc
   set_propagated_clock [all_clocks]
   set_drive 0 [all_inputs]
