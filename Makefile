@@ -177,7 +177,8 @@ check-scan-shift: scan_chains
 ci-flow: global_place
 
 # Function first, since it is the quickest to fail
-ci: ci-function ci-flow ci-early check-floorplan check-floorplan-fault check-scan check-scan-fault
+ci: ci-function prove-test-phase prove-test-phase-fault ci-flow ci-early check-floorplan check-floorplan-fault \
+    check-scan check-scan-fault
 
 clean-flow:
 	rm -rf $(BUILD)

@@ -296,7 +296,15 @@ South      ``test_`` (shift clock)        2.5                    2.5
 
 The only exceptions are the crossings between ``apb_clk`` and ``core_clk``,
 bounded by one core_clk period, and the static test controls, each with its
-reason in the constraints.
+reason in the constraints. In the scan modes the path from the phase register
+to ``test_phase`` has four ``scan_clk`` periods for setup, with hold moved back
+with it, because the register changes only at the ``scan_clk`` edge that raises
+``shift_clk0``. That claim, and that ``shift_clk0`` rises at every fourth
+``scan_clk`` edge once ``test_mode`` is held, are proved by k-induction on the
+divider built from the kit's cells (``make prove-test-phase``, in CI), with
+``scan_clk`` and ``test_mode`` free at every step and ``test_mode`` held still
+at ``scan_clk`` edges. A cover point shows ``test_phase`` rising and falling,
+and a phase register that toggles one edge early fails the proof.
 
 Repair margins are set by how far each estimate lies from the extraction of
 the routed layout. The margins and the differences that set them are given

@@ -63,6 +63,28 @@ check-fourstate: synth
 check-fourstate-fault: synth
 	NETLIST=$(BUILD)/1_synth.v scripts/check_fourstate.sh --fault
 
+# ---- Proof of the test_phase multicycle path --------------------------------
+# k-induction on the shift clock divider built from the kit's cells; the fault
+# makes the phase register toggle one edge early and must fail the proof on
+# an assertion, not on an error
+.PHONY: prove-test-phase prove-test-phase-fault
+prove-test-phase:
+	OUT=build/proof/test_phase scripts/prove_test_phase.sh
+
+prove-test-phase-fault:
+	@mkdir -p build/faults
+	@if OUT=build/proof/test_phase_fault scripts/prove_test_phase.sh --fault \
+	  > build/faults/prove_test_phase.log 2>&1; then \
+	  cat build/faults/prove_test_phase.log; \
+	  echo "the test_phase proof passed a phase register that toggles early"; exit 1; \
+	fi
+	@grep -q "^test_phase prove FAIL" build/faults/prove_test_phase.log && \
+	  grep -q "Assert failed" build/faults/prove_test_phase.log || \
+	  { cat build/faults/prove_test_phase.log; \
+	    echo "the test_phase proof failed the fault without a failed assertion"; exit 1; }
+	@echo "the test_phase proof fails on a phase register that toggles early, as it must"
+	@grep "Assert failed" build/faults/prove_test_phase.log | head -n 1
+
 # ---- Release -----------------------------------------------------------------
 # Every stage to the hand-off views, the whole sign-off run, then each of the
 # project's own checks; every one runs, and any failure fails the target. The

@@ -76,12 +76,13 @@ estimate and carries the 10% derate.
 ## Building and testing
 
 The tools needed are the installed `signoff` command (the project's sign-off),
-Yosys with read_slang, OpenROAD, Verilator, KLayout and the ASAP7 platform of
-OpenROAD-flow-scripts under `/opt/orfs/flow`.
+Yosys with read_slang, OpenROAD, Verilator, KLayout, SymbiYosys with Yices and
+the ASAP7 platform of OpenROAD-flow-scripts under `/opt/orfs/flow`.
 
 The test command is `make ci`, which `.ci/run` calls after installing what it
 uses. It runs `signoff run signoff/cleome_mvr.toml --only
-lock,design,bench,coverage,mutants`, the flow through global placement (which
+lock,design,bench,coverage,mutants`, the proof of the test_phase multicycle
+path and its fault, the flow through global placement (which
 stops on an unconstrained endpoint, a constraint that matches nothing, an
 illegal macro or an unconnected supply) and the chain stitching, `signoff run --early` on the placed
 database, `scripts/check_floorplan.tcl`, the scan chain check, and the planted
@@ -92,6 +93,7 @@ minutes on four threads (commit 5a0c0b3).
 |---|---|
 | `make place` | Synthesis, floorplan, scan flops, power grid, placement, scan chains, repair |
 | `make check-scan`, `check-scan-shift` | Chain lengths and shares, port registers on their port's shift clock, and a shift simulation of every chain |
+| `make prove-test-phase` | k-induction proof that test_phase changes only where shift_clk0 rises, behind the multicycle path in the scan-mode SDC |
 | `make check-floorplan`, `check-cells` | Floorplan, pin and scan targets; SLVT and hold-buffer shares |
 | `make cts`, `route`, `eco`, `final`, `views` | Clock tree and repair, routing, timing ECO on the routed database, final layout and GDS, hand-off views |
 | `make check-clock`, `check-ir-shift`, `ir-maps` | core_clk insertion and skew at SS and FF; shift workload IR drop; IR maps of both workloads |
