@@ -27,7 +27,9 @@ View                   Contents
 GDS                    Layout, with the kit cells merged; the SRAM cells
                        are empty, since the kit ships no layout for them
 LEF                    Abstract of the block
-Liberty                Timing model at SS and at FF, one session a corner
+Liberty                Timing model at SS and at FF in the func mode, one
+                       session a corner, without the port driving cell of
+                       the SDC, so that the top's own drivers count once
 Verilog                Final netlist with scan chains
 SPEF                   Parasitics at SS and at FF
 SDC                    One file per mode: func, mbist, shift, capture
