@@ -81,13 +81,13 @@ the ASAP7 platform of OpenROAD-flow-scripts under `/opt/orfs/flow`.
 
 The test command is `make ci`, which `.ci/run` calls after installing what it
 uses. It runs `signoff run signoff/cleome_mvr.toml --only
-lock,design,bench,coverage,mutants`, the proof of the test_phase multicycle
-path and its fault, the flow through global placement (which
-stops on an unconstrained endpoint, a constraint that matches nothing, an
-illegal macro or an unconnected supply) and the chain stitching, `signoff run --early` on the placed
-database, `scripts/check_floorplan.tcl`, the scan chain check, and the planted
-faults of both checks. From a clean clone with an empty HOME it took 18.1
-minutes on four threads (commit 5a0c0b3).
+lock,design,bench,coverage,mutants`, the proof of the test_phase multicycle path
+and its fault, the flow through global placement (which stops on an
+unconstrained endpoint, a constraint that matches nothing, an illegal macro or
+an unconnected supply) and the chain stitching, `signoff run --early` on the
+placed database, `scripts/check_floorplan.tcl`, the scan chain check, and the
+planted faults of both checks. From a clean clone with an empty HOME it took
+17.8 minutes on four threads (commit 30e8776).
 
 | Target | Does |
 |---|---|
