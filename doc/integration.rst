@@ -12,7 +12,7 @@ Cleome-MVR integration notes
 ``cleome_mvr`` is one flat hard block in ASAP7 with 13 kit SRAM macros inside.
 Its outline is fixed at 179.82 x 139.32 um (core 175.50 x 135.00 um). Signals
 use M1 to M7, and M8 and M9 carry only VDD and VSS. The block is signed off
-on run R6 (layout built at fdc36f2). The project's own open items are listed
+on run R7 (one make signoff run at 5a83daa). The project's own open items are listed
 in the block's pending list.
 
 2 Views

@@ -37,6 +37,7 @@ H1   a8c87dc  Hold at GR on the R4 tree        +0.2 (GR)  0     +15.0 (GR)  --  
 R5   8eb78cf  Route sessions, stopped          +0.3 (GR)  0     +15.0 (GR)  0          --      52,698 cells, slew 327 ps at GR
 R6   fdc36f2  Release build, whole sign-off    +14.0      0     +6.1 FF     0          0       52,703 cells, 330 mm wire
 V1   9b3500f  Ungated views on R6's databases  --         --    +6.1 FF     --         --      shift GR hold: 11 buffers, not 3
+R7   5a83daa  Release build in one make run    +15.1      0     +5.3 FF     0          0       52,706 cells, 330 mm wire
 ===  =======  ===============================  =========  ====  ==========  =========  ======  ================================
 
 2 Records
@@ -752,5 +753,92 @@ ns``, at ``u_band_ram_c0.u_macro/wd_in[31]``), where R6's flow had read
     shift    fast        692.5        0.0        7.0        0.0     (R6)
     shift    fast        692.5        0.0        6.1        0.0     (V1)
 
-Neither session's database was routed or signed off. The release run after
-this commit carries the change through routing.
+Neither session's database was routed or signed off. R7 carried the change
+through routing and sign-off.
+
+2.19 R7: one uninterrupted release build
+----------------------------------------
+
+A first release build at f0e0c78 was stopped by hand 9 minutes in, during
+global placement, because a trial of the views stage on R6's final layout
+showed the port driving cell in the fast timing model. With the driving cell
+set and a zero drive resistance on top, that model had 2.4 ps more
+clock-to-output and 2.2 ps more clock-tree path than a model written from an
+SDC without the driving cell::
+
+    <           values("214.93459,216.92918,220.46550,227.25362,240.56912,267.11499,320.18103");
+    >           values("212.51059,214.50519,218.04150,224.82964,238.14511,264.69098,317.75702");
+
+5a83daa writes the timing views without it. R7 then ran ``make
+signoff THREADS=8`` once, in a fresh clean clone at 5a83daa, and nothing was
+changed or started again while it ran. It ended with ``make rc 0`` after 158.5
+minutes (``real 158m29.563s``). The stage times are in ``r7/run_times.txt``:
+
+============================================  ===========
+Stages                                        Minutes
+============================================  ===========
+Synthesis to the clock tree and its repair    22.6
+Global route and the five hold sessions       17.2
+Last route session with detailed routing      58.2
+ECO stage, extraction and judges              7.2
+Final layout, GDS and views                   8.4
+Sign-off run                                  29.4
+The project's own checks                      15.7
+============================================  ===========
+
+Up to the shift hold session, every stage repeated R6's figures, since the
+thread counts were pinned. The shift hold session then found the 9 endpoints
+of V1 and inserted 11 buffers, and the capture session after it needed 3
+where R6's had needed 8. Detailed routing ended at 0 markers after six
+passes (10,316, 1,029, 517, 4, 1 and 0), with 329,627 um of wire and 498,813
+vias, at a peak of 24.7 GB on 14 threads. The ECO stage found every mode met
+at both corners and repaired nothing::
+
+    func     fast            192.0            5.3          192.0            5.3
+    shift    fast            697.4            5.3          697.4            5.3
+    capture  fast            697.4            5.3          697.4            5.3
+    Floors: setup 0.0 ps, hold 0.0 ps. Repair margins: setup 5.0 ps, hold 5.0 ps. Repairs: none
+
+The sign-off run passed every check that had anything to judge::
+
+    PASS  slack        78 of 78 items passed, 481 s
+    PASS  clocks       50 of 50 items passed, 1759 s
+    SIGNOFF PASS cleome_mvr: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+Lock was not applicable because the clone has no copy of the locked limits
+beside it. Run alone from the repository afterwards, ``signoff run --only
+lock`` passed 2 of 2 items. Record was not applicable because the run wrote
+its 18 figures to ``signoff.csv`` and compared none. The worst paths were::
+
+    setup/func/SS: 0.015126 ns (at least 0), u_sad_engine_e1.group_at[1]_reg/QN to u_sad_engine_e1.difference[673]_reg/D
+    hold/func/FF: 0.005287 ns (at least 0), u_vector_store.band_buffer[1].entry[2]_reg/QN to u_band_ram_c1.u_macro/wd_in[2]
+    hold/shift/FF: 0.005288 ns (at least 0), u_vector_store.band_buffer[1].entry[2]_reg/QN to u_band_ram_c1.u_macro/wd_in[2]
+    slew/func/SS: 0 pins over; worst _58231_/Y 0.2873 ns (at most 0.32)
+
+The project's own checks, run by the same make invocation, all passed, and
+each planted fault failed as it must. The main figures are given in the
+following table.
+
+==========================  ====================  ====================
+Figure                      R6                    R7
+==========================  ====================  ====================
+Worst setup slack, SS       +14.0 ps              +15.1 ps
+Worst hold slack, FF        +6.1 ps               +5.3 ps
+Worst data slew, SS         287.5 ps              287.3 ps
+Worst clock slew, TT        27.5 ps               27.5 ps
+IR drop, VDD and VSS        1.25%, 1.94%          1.25%, 1.94%
+Power, function workload    113.37 mW             113.37 mW
+Wire length                 329,717 um            329,627 um
+Cell area                   8,464.8 um2           8,465.0 um2
+Placed cells                52,703                52,706
+Hold buffer area            3.00%                 3.00%
+Insertion and skew, SS      318.0 ps, 68.2 ps     317.6 ps, 68.3 ps
+Insertion and skew, FF      214.8 ps, 49.7 ps     214.4 ps, 49.4 ps
+Shift IR drop at 1.25x      0.29%, 0.63%          0.29%, 0.63%
+==========================  ====================  ====================
+
+The hold buffer area and the insertion and skew figures are those of
+``check-cells`` and ``check-clock``. SLVT was 6.7% of the cells in both runs.
+The report excerpts of R7 are in ``r7/``. The routed layout of R7 is in
+``final.png`` and its IR maps are in ``ir/``. Hold at FF has 5.3 ps left in
+func, shift and capture and 9.2 ps in mbist.

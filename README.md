@@ -9,19 +9,19 @@ predictor with one SAD engine per predictor, adds lambda times the MVD bits and
 returns the cheapest vector. It is implemented as one flat level,
 `cleome_mvr`, in ASAP7 at 1.0 GHz with 13 SRAM macros.
 
-![Routed layout, run R6](runs/final.png)
+![Routed layout, run R7](runs/final.png)
 
-The block is signed off (run R6). A release build in a clean clone at
-fdc36f2 took the frozen RTL through synthesis, scan, the bump grid,
-placement, chain stitching, the clock tree, routing with 0 router markers,
-the ECO stage (no repair was needed), the final stage and GDS. The whole
-`signoff run signoff/cleome_mvr.toml` on that build, with the pending list
-of 383c4b8, ended in SIGNOFF PASS with 27 checks passed and the rest not
-applicable. The make run stopped once at the hand-off views on a recipe
-error (mended in 5bf867b) and was started again in the same clone, which
-redid only the views, so no single uninterrupted `make signoff` has yet run
-from a clean checkout to the end. That and the project's other open items
-are listed in `signoff/pending`.
+The block is signed off (run R7). One uninterrupted `make signoff
+THREADS=8` in a clean clone at 5a83daa took the frozen RTL through synthesis,
+scan, the bump grid, placement, chain stitching, the clock tree, routing with
+0 router markers, the ECO stage (no repair was needed), the final stage, GDS
+and the hand-off views, then ran the whole `signoff run
+signoff/cleome_mvr.toml` and the project's own checks, in 158.5 minutes. The
+sign-off run ended in SIGNOFF PASS with 27 checks passed and the rest not
+applicable, and every own check passed with each planted fault failing as it
+must. The commits after 5a83daa change the make signoff recipe and the flow
+in nothing: they add the test_phase proof to CI and change documents and
+records. The project's open items are listed in `signoff/pending`.
 
 ## Targets and results
 
@@ -30,29 +30,29 @@ it and that run's commit.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Setup, every mode, SS and FF, extracted | slack >= 0 | +14.0 ps worst over func, mbist, shift and capture | R6, fdc36f2 |
-| Hold, every mode, SS and FF, extracted | slack >= 0 | +6.1 ps at FF (band_buffer[0].entry[31] to u_band_ram_c0) | R6, fdc36f2 |
-| Router markers after detailed route | 0 | 0 after five passes, 330 mm of wire | R6, fdc36f2 |
-| Global route overflow | 0 | 0 on every layer | R6, fdc36f2 |
-| core_clk insertion delay, extracted | <= 350 ps | 318.0 ps at SS, 214.8 ps at FF | R6, fdc36f2 |
-| core_clk skew, extracted | <= 80 ps | 68.2 ps at SS, 49.7 ps at FF | R6, fdc36f2 |
-| Clock slew at TT | <= 60 ps | 27.5 ps worst | R6, fdc36f2 |
-| Data slew at SS | <= 320 ps | 287.5 ps worst | R6, fdc36f2 |
-| SLVT share of cells | <= 25% | 6.7% (3,508 cells) | R6, fdc36f2 |
-| Hold buffer area | < 8% of cells | 3.00% | R6, fdc36f2 |
-| Static IR drop, function workload | <= 2.4% at its power | VDD 1.25%, VSS 1.94% at 113.37 mW | R6, fdc36f2 |
-| Static IR drop, shift workload | <= 3% at 1.25 x power | VDD 0.29%, VSS 0.63% | R6, fdc36f2 |
+| Setup, every mode, SS and FF, extracted | slack >= 0 | +15.1 ps worst over func, mbist, shift and capture | R7, 5a83daa |
+| Hold, every mode, SS and FF, extracted | slack >= 0 | +5.3 ps at FF (band_buffer[1].entry[2] to u_band_ram_c1) | R7, 5a83daa |
+| Router markers after detailed route | 0 | 0 after six passes, 330 mm of wire | R7, 5a83daa |
+| Global route overflow | 0 | 0 on every layer | R7, 5a83daa |
+| core_clk insertion delay, extracted | <= 350 ps | 317.6 ps at SS, 214.4 ps at FF | R7, 5a83daa |
+| core_clk skew, extracted | <= 80 ps | 68.3 ps at SS, 49.4 ps at FF | R7, 5a83daa |
+| Clock slew at TT | <= 60 ps | 27.5 ps worst | R7, 5a83daa |
+| Data slew at SS | <= 320 ps | 287.3 ps worst | R7, 5a83daa |
+| SLVT share of cells | <= 25% | 6.7% (3,508 cells) | R7, 5a83daa |
+| Hold buffer area | < 8% of cells | 3.00% | R7, 5a83daa |
+| Static IR drop, function workload | <= 2.4% at its power | VDD 1.25%, VSS 1.94% at 113.37 mW | R7, 5a83daa |
+| Static IR drop, shift workload | <= 3% at 1.25 x power | VDD 0.29%, VSS 0.63% | R7, 5a83daa |
 | Scan chains | 16, lengths within 2% | 16 chains of 580 and 581 flops | SC2, 3c23461 |
 | Scan flops per shift clock | <= 26% | 25.02% at most | SC2, 3c23461 |
 | Result latency | <= 12 cycles | 11 | bench workload, dcfc3c6 |
 | Cycles per region and field x P | <= 2048 | 256 x 8 = 2048 | bench workload, dcfc3c6 |
 | Utilization at sizing | 53% | 52.9% | P1, a0b286f |
 | Outline | 1.3:1, long east-west | 175.50 x 135.00 um core, 179.82 x 139.32 um die | P1, a0b286f |
-| Cells | about 50,000, at most 100,000 | 45,257 at synthesis, 52,703 routed | R6, fdc36f2 |
+| Cells | about 50,000, at most 100,000 | 45,257 at synthesis, 52,706 routed | R7, 5a83daa |
 
 The IR maps of both workloads are in `runs/ir/`, drawn by `scripts/ir_map.py`
 from the voltage files of sign-off's IR check (function) and of
-`scripts/ir_shift.tcl` (shift), both on the R6 layout.
+`scripts/ir_shift.tcl` (shift), both on the R7 layout.
 
 The block is one flat level, so its flat timing is its own timing. The SRAM
 views are typical-only, so every figure that involves a macro rests on an
