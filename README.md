@@ -58,6 +58,25 @@ The block is one flat level, so its flat timing is its own timing. The SRAM
 views are typical-only, so every figure that involves a macro rests on an
 estimate and carries the 10% derate.
 
+## Known weaknesses
+
+- The ECO stage's buffer repair has not yet finished a route on this block
+  (row `eco_route` of `signoff/pending`). R6 and R7 needed no repair, since
+  hold was met before detailed routing.
+- The shift workload's IR check charges the macros their full-use power,
+  which is pessimistic.
+- In the C3 tree (placement parasitics, not measured again since), SRAM
+  clock buffer inputs fed from 80 to 100 um away read 73 to 117 ps at TT, and
+  six clock gates on one leaf net of the `u_above_ram` tree 78 to 86 ps.
+  Sign-off does not judge these inputs, and each of these cells restores the
+  edge for its own sinks.
+- The chain check exempts the second stages of the two reset synchronizers at
+  the ready outputs, since their clocks are stopped in the scan modes.
+- The test_phase proof assumes that test_mode does not change at a scan_clk
+  edge, which the ring's preset recovery and removal times require.
+- The SRAM views are typical-only, so the macro paths rest on estimates with
+  a 10% derate.
+
 ## Layout of the repository
 
 | Folder | Contents |
