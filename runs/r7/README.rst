@@ -21,4 +21,7 @@ final_cells.txt       ``report_cell_usage`` in ``flow/final.tcl``
 final_slow_clock.txt  ``report_clock_tree`` at SS on the final extraction
 final_fast_clock.txt  ``report_clock_tree`` at FF on the final extraction
 signoff.txt           The check, figure and verdict lines of ``signoff run``
+clock_slew_tt.txt     ``scripts/report_clock_slew.tcl`` at TT on R7's final
+                      layout and SS extraction, run by hand after R7; its
+                      banner and INFO and WARNING lines are left out
 ====================  ==========================================================

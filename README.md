@@ -65,11 +65,14 @@ estimate and carries the 10% derate.
   hold was met before detailed routing.
 - The shift workload's IR check charges the macros their full-use power,
   which is pessimistic.
-- In the C3 tree (placement parasitics, not measured again since), SRAM
-  clock buffer inputs fed from 80 to 100 um away read 73 to 117 ps at TT, and
-  six clock gates on one leaf net of the `u_above_ram` tree 78 to 86 ps.
-  Sign-off does not judge these inputs, and each of these cells restores the
-  edge for its own sinks.
+- Clock cell inputs inside the tree are slower than its sinks. On R7's
+  extraction at TT, `scripts/report_clock_slew.tcl` read at most 35.9 ps at
+  the 9,314 register and macro clock pins, but 60 of the 2,337 other clock
+  cell inputs over 50 ps, up to 91.5 ps: a group-clock leaf buffer fed from
+  125 um, the clock gates on the `u_above_ram` register root (up to 89.2 ps)
+  and SRAM clock buffers fed from 51 to 69 um (82.6 to 88.7 ps). Sign-off
+  does not judge these inputs, the SDC sets no clock-path transition limit,
+  and each of these cells restores the edge for its own sinks.
 - The chain check exempts the second stages of the two reset synchronizers at
   the ready outputs, since their clocks are stopped in the scan modes.
 - The test_phase proof assumes that test_mode does not change at a scan_clk
