@@ -61,8 +61,10 @@ estimate and carries the 10% derate.
 ## Known weaknesses
 
 - The ECO stage's buffer repair has not yet finished a route on this block
-  (row `eco_route` of `signoff/pending`). R6 and R7 needed no repair, since
-  hold was met before detailed routing.
+  (row `eco_route` of `signoff/pending`). In the forced trial E1 one round
+  took 82 minutes at 6 threads and stopped on DRT-1231 at untouched pins, and
+  the second was stopped unconverged. R6 and R7 needed no repair, since hold
+  was met before detailed routing.
 - The shift workload's IR check charges the macros their full-use power,
   which is pessimistic.
 - Clock cell inputs inside the tree are slower than its sinks. On R7's
