@@ -109,3 +109,10 @@ max    = 2048
 [[goal]]
 figure = "bench_result_latency"
 max    = 12
+
+# Outline fixed at RTL freeze: 179.82 x 139.32 um die, 1.3:1 at 53% utilization
+
+[[goal]]
+figure = "die_area_um2"
+min    = 25052
+max    = 25053
