@@ -204,9 +204,14 @@ scan-inserted netlist and the macros fill 53% of the core. With ASAP7 areas
 (about 6,800 um2 of cells and 4,900 um2 of macros at plan) the core comes to
 about 170 x 130 um. At RTL freeze the scan netlist holds 7,611 um2 of cells and
 the macros 4,916 um2, so the core is fixed at 175.50 x 135.00 um (23,692 um2)
-inside a die of 179.82 x 139.32 um (25,053 um2). The RTL was frozen at commit
+inside a die of 179.82 x 139.32 um (25,053 um2), which is 500 rows of 0.27 um
+and 3,250 sites of 0.054 um with a 2.16 um margin. The RTL was frozen at commit
 dcfc3c6, and a later RTL change needs a reason from a report, a review or a
-failing test.
+failing test. These numbers are written into the floorplan settings, so a
+later netlist does not move the outline. The floorplan stage reports the
+share that the scan netlist and macros fill inside it (52.8% on every run
+since freeze), and the placed-floorplan check reports cells, taps and macros
+over the core after detailed placement.
 
 The engines and their banks hold two thirds of the cells, so they take the
 western 60% of the width, and the smaller units take the east. The regions of

@@ -60,8 +60,10 @@ set clock_port      core_clk
 set clock_period_ps 1000
 
 # ---- Floorplan ---------------------------------------------------------------
-set aspect_ratio      1.3
-set utilization       0.53
+# The outline is frozen at RTL freeze. The specification derives it from a
+# 1.3:1 core filled to 53% by the scan netlist and macros of that commit.
+set core_width        175.50
+set core_height       135.00
 set core_margin       2.16
 set channel_width     10.0
 set macro_halo        1.0

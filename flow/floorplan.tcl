@@ -19,8 +19,8 @@ proc microns {value} {
 }
 
 # ---- Outline -----------------------------------------------------------------
-# The core is sized for the scan netlist, so each scannable flop counts at
-# the area of its scan twin.
+# The outline is fixed, and the report gives what the netlist fills inside it.
+# Each scannable flop counts at the area of its scan twin.
 set scan_master [$db findMaster $scan_cell]
 set scan_area   [expr {[microns [$scan_master getWidth]] * [microns [$scan_master getHeight]]}]
 
@@ -40,15 +40,8 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Core of the floorplan's aspect ratio, rounded up to whole rows and sites
-set core_target [expr {($cell_area + $macro_area) / $utilization}]
-set site [[$db findMaster $flop_cell] getSite]
-set row_height [microns [$site getHeight]]
-set site_width [microns [$site getWidth]]
-set core_height [expr {ceil(sqrt($core_target / $aspect_ratio) / $row_height) * $row_height}]
-set core_width  [expr {ceil($aspect_ratio * $core_height / $site_width) * $site_width}]
-set die_width   [expr {$core_width + 2.0 * $core_margin}]
-set die_height  [expr {$core_height + 2.0 * $core_margin}]
+set die_width  [expr {$core_width + 2.0 * $core_margin}]
+set die_height [expr {$core_height + 2.0 * $core_margin}]
 set m $core_margin
 
 initialize_floorplan \

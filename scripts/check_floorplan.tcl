@@ -38,11 +38,8 @@ proc overlap {box x0 y0 x1 y1} {
 }
 
 # ---- Settings ----------------------------------------------------------------
-if {$aspect_ratio != 1.3} {
-  fault "flow aspect ratio is $aspect_ratio, the floorplan's is 1.3"
-}
-if {$utilization != 0.53} {
-  fault "flow utilization is $utilization, the floorplan's is 0.53"
+if {$core_width != 175.50 || $core_height != 135.00 || $core_margin != 2.16} {
+  fault "flow outline is $core_width x $core_height um with a $core_margin um margin, frozen at 175.50 x 135.00 with 2.16"
 }
 if {[lindex $signal_layers end] ne "M7" || [lindex $clock_layers end] ne "M7"} {
   fault "top routing layer is [lindex $signal_layers end] and [lindex $clock_layers end], not M7"
