@@ -85,19 +85,46 @@ prove-test-phase-fault:
 	@echo "the test_phase proof fails on a phase register that toggles early, as it must"
 	@grep "Assert failed" build/faults/prove_test_phase.log | head -n 1
 
+# ---- Worst paths -------------------------------------------------------------
+# Ten worst setup paths at SS and hold paths at FF of each mode, on the final
+# extraction, four sessions at a time
+WORST_PATHS := $(REPORTS)/worst_paths
+PATH_RUNS   := $(foreach mode,func mbist shift capture,$(mode):slow $(mode):fast)
+
+.PHONY: worst-paths
+worst-paths: $(BUILD)/6_final.odb
+	@mkdir -p $(WORST_PATHS)
+	@echo $(PATH_RUNS) | tr ' ' '\n' | xargs -P 4 -I RUN sh -c '\
+	  mode=$${1%%:*}; corner=$${1##*:}; \
+	  if PATHS_DB=$(BUILD)/6_final.odb PATHS_CORNER=$$corner PATHS_MODE=$$mode \
+	    PATHS_OUT=$(WORST_PATHS)/$${mode}_$$corner.txt THREADS=2 \
+	    $(OPENROAD) scripts/report_worst_paths.tcl > $(WORST_PATHS)/$${mode}_$$corner.log 2>&1; then \
+	    echo "worst paths of $$mode at $$corner in $(WORST_PATHS)/$${mode}_$$corner.txt"; \
+	  else \
+	    tail -n 5 $(WORST_PATHS)/$${mode}_$$corner.log; \
+	    echo "worst paths of $$mode at $$corner failed"; exit 1; \
+	  fi' sh RUN
+
 # ---- Release -----------------------------------------------------------------
 # Every stage to the hand-off views, the whole sign-off run, then each of the
 # project's own checks; every one runs, and any failure fails the target. The
-# run records its figures in runs/signoff.csv, which is committed after it.
+# sign-off run compares its figures with runs/signoff.csv. After a change that
+# moves them, 'make record' writes them there instead, and the file is then
+# committed.
 OWN_CHECKS := check-floorplan-placed check-floorplan-fault check-scan check-scan-fault \
               check-scan-shift check-clock check-clock-fault check-cells check-cells-fault \
-              check-fourstate check-fourstate-fault check-ir-shift check-ir-shift-fault ir-maps
+              check-fourstate check-fourstate-fault check-ir-shift check-ir-shift-fault ir-maps \
+              worst-paths
+SIGNOFF_RECORD ?=
 
-.PHONY: signoff
+.PHONY: signoff record
 signoff: views
 	@status=0; \
-	$(SIGNOFF) --record --out build/signoff/cleome_mvr || status=1; \
+	$(SIGNOFF) $(SIGNOFF_RECORD) --out build/signoff/cleome_mvr || status=1; \
 	for check in $(OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check || { echo "FAILED $$check"; status=1; }; \
 	done; \
 	exit $$status
+
+record:
+	$(MAKE) --no-print-directory signoff SIGNOFF_RECORD=--record
