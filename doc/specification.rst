@@ -332,3 +332,42 @@ Every back-end session reads the kit's sequential views without the clock
 gates' enable condition, as sign-off does. As shipped, a gate whose SE is held
 at 1 passes no rising edge in the timer, so in shift the registers behind a
 gate would be left untimed and their hold unrepaired.
+
+9 Verification
+==============
+
+The self-checking testbench in ``tb/`` is written from the interface
+specification and checks every fetch, result and register read against the
+reference model ``mvr_model_pkg``. Its runs are listed under ``bench`` in
+``design.json``. Sign-off runs them on the RTL and on the synthesized and final
+netlists, and it also plants mutants in the RTL and runs the testbench against
+each one.
+
+9.1 Surviving mutants
+---------------------
+
+Two mutants of the sign-off draw survive, because no port can show them. They
+are given in the following table.
+
+======  ===========================================  =======================================================
+Mutant  Change                                       Reason
+======  ===========================================  =======================================================
+13      ``shift_clk1`` inverted at its clock buffer  Inverted, shift_clk1 rises with shift_clk3. In
+                                                     function the group multiplexers select core_clk and
+                                                     the scan enables are held off, so only test mode is
+                                                     affected. The RTL has no scan chains, and group 1
+                                                     holds only engine 1 and its window banks, whose inputs
+                                                     come from group 2 and whose sums reach group 2 one
+                                                     period later in both cases, so capture gives the same
+                                                     results. The later scan enable of groups 2 and 3 only
+                                                     moves the release of their memory enables, which no
+                                                     port shows. The shift on shift_clk1 is checked on the
+                                                     stitched netlist by ``make check-scan-shift``.
+16      Reset of ``data_out`` in the APB-to-core     The register clears one core_clk edge late. The core
+        synchronizer removed                         reset synchronizer holds the internal reset for at
+                                                     least two edges, and every register that reads
+                                                     ``data_out`` is cleared at both, or for the active
+                                                     banks is gated by a field start that the reset has
+                                                     already cleared. The late value therefore never
+                                                     reaches a register or a port.
+======  ===========================================  =======================================================

@@ -2216,6 +2216,41 @@ module cleome_mvr_tb;
     end
     drain(20000, "traffic after a BIST start met by traffic");
 
+    // Start with a beat taken at the first core edge after apb_pready rises.
+    // The beat is still in the input buffer when the core looks, so the
+    // request must be refused.
+    wait_idle_status();
+    fork
+      apb_access(1'b1, ADDRESS_BIST, 32'd1, data, error);
+      begin
+        realtime access_edge;
+        realtime taken;
+        // apb_pready rises at the apb_clk edge half a period after penable
+        wait (apb_psel && apb_penable);
+        access_edge = $realtime + 5.0;
+        do
+          @(negedge core_clk);
+        while ($realtime + 1.5 * core_period_ns < access_edge);
+        send_default(1, 3, 0);
+        do
+          @(negedge core_clk);
+        while (!(source_valid && source_ready));
+        taken = $realtime + core_period_ns / 2.0;
+        if (taken < access_edge || taken > access_edge + core_period_ns)
+          fail($sformatf("bench timing: beat taken at %0.3f ns, expected the first core edge after %0.3f ns",
+                         taken, access_edge));
+      end
+    join
+    if (error)
+      fail("BIST start one cycle ahead of a source beat: PSLVERR on an idle block");
+    wait_bist_status(STATUS_BIST_DONE, status);
+    if (!status[STATUS_BIST_REFUSED] || status[STATUS_BIST_ACTIVE] || status[STATUS_BIST_DONE]) begin
+      fail($sformatf("BIST start with a source beat in the input buffer: STATUS 0x%02h, expected BIST_REFUSED alone",
+                     status[6:0]));
+      finish_run();
+    end
+    drain(20000, "traffic after a BIST start met by a buffered beat");
+
     // APB reset during a second BIST: the BIST goes on and the ports stay closed
     wait_idle_status();
     apb_write(ADDRESS_BIST, 32'd1, 1'b0, "second BIST start");
