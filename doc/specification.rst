@@ -356,13 +356,14 @@ Mutant  Change                                       Reason
                                                      function the group multiplexers select core_clk and
                                                      the scan enables are held off, so only test mode is
                                                      affected. The RTL has no scan chains, and group 1
-                                                     holds only engine 1 and its window banks, whose inputs
-                                                     come from group 2 and whose sums reach group 2 one
-                                                     period later in both cases, so capture gives the same
-                                                     results. The later scan enable of groups 2 and 3 only
-                                                     moves the release of their memory enables, which no
-                                                     port shows. The shift on shift_clk1 is checked on the
-                                                     stitched netlist by ``make check-scan-shift``.
+                                                     holds only engine 1 and its window banks. Their data
+                                                     and controls come from group 2, and group 2 takes
+                                                     the sums one period after its own edge in both cases,
+                                                     so a search in capture returns the same results. The
+                                                     later scan enable of groups 2 and 3 only moves the
+                                                     release of their memory enables, which no port shows.
+                                                     The shift on shift_clk1 is checked on the stitched
+                                                     netlist by ``make check-scan-shift``.
 16      Reset of ``data_out`` in the APB-to-core     The register clears one core_clk edge late. The core
         synchronizer removed                         reset synchronizer holds the internal reset for at
                                                      least two edges, and every register that reads
