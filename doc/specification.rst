@@ -367,8 +367,9 @@ Mutant  Change                                       Reason
                                                      so a search in capture returns the same results. The
                                                      later scan enable of groups 2 and 3 only moves the
                                                      release of their memory enables, which no port shows.
-                                                     The shift on shift_clk1 is checked on the stitched
-                                                     netlist by ``make check-scan-shift``.
+                                                     ``make check-scan-shift`` simulates the shift on
+                                                     shift_clk1 in the stitched netlist, but it was not
+                                                     run on this mutation.
 16      Reset of ``data_out`` in the APB-to-core     The register clears one core_clk edge late. The core
         synchronizer removed                         reset synchronizer holds the internal reset for at
                                                      least two edges, and every register that reads
