@@ -65,6 +65,12 @@ estimate and carries the 10% derate.
   took 82 minutes at 6 threads and stopped on DRT-1231 at untouched pins, and
   the second was stopped unconverged. R6 and R7 needed no repair, since hold
   was met before detailed routing.
+- A BIST start races source traffic. A source beat taken at the second,
+  third or fourth core_clk edge after `apb_pready` rises for the START write
+  is accepted and lost, and the BIST starts anyway, with `source_ready` high
+  for two cycles after the start (row `bist_start_race`). A probe of the
+  mbist run showed it. A beat at the first edge is refused, as the mbist run
+  checks.
 - The shift workload's IR check charges the macros their full-use power,
   which is pessimistic.
 - Clock cell inputs inside the tree are slower than its sinks. On R7's
