@@ -188,3 +188,4 @@ FORCE:
 include flow/signoff.mk
 include flow/backend.mk
 include flow/power.mk
+include flow/handoff.mk

@@ -3,6 +3,7 @@
 # ir_map.py -- PNG map of static drop from a voltage file
 # ============================================================================
 # $PYTHON_EXE scripts/ir_map.py VOLTAGE_CSV PNG [--label TEXT] [--supply VOLTS]
+#   [--factor SCALE] [--note TEXT]
 # The voltage file is the solver's, as sign-off and scripts/ir_shift.tcl write
 # it: Instance,Terminal,Layer,X location,Y location,Voltage
 import argparse
@@ -20,6 +21,8 @@ parser.add_argument("png")
 parser.add_argument("--label", default="")
 parser.add_argument("--supply", type=float, default=0.70)
 parser.add_argument("--net", default="")
+parser.add_argument("--factor", type=float, default=1.0, help="power scale on the solved drops")
+parser.add_argument("--note", default="", help="line naming the workload and its power")
 parser.add_argument("--pitch", type=float, default=1.0, help="um a map cell")
 parser.add_argument("--scale", type=int, default=4, help="pixels a map cell")
 arguments = parser.parse_args()
@@ -42,6 +45,9 @@ if not drops:
     raise SystemExit(f"{arguments.voltages}: no voltages")
 xs, ys, drops = numpy.array(xs), numpy.array(ys), numpy.array(drops)
 
+# Static drop is linear in current, so a map solved at one power is scaled to another
+drops = drops * arguments.factor
+
 worst = int(numpy.argmax(drops))
 worst_mv = 1e3 * drops[worst]
 worst_pct = 100.0 * drops[worst] / arguments.supply
@@ -51,6 +57,8 @@ source = f"file {arguments.voltages}"
 summary = f"{headline} {place}"
 print(summary)
 print(source)
+if arguments.note:
+    print(arguments.note)
 
 # ---- Map cells ---------------------------------------------------------------
 # Each cell shows the worst drop of the pins inside it
@@ -109,7 +117,7 @@ def paste(canvas, mask, top, left, ink):
 margin = 10
 bar_width = 24
 legend_width = 150
-lines = [text_mask(text) for text in (headline, place, source)]
+lines = [text_mask(text) for text in (headline, place, source, arguments.note) if text]
 header = len(lines) * (text_pixels + 6) + margin
 height = header + picture.shape[0] + margin
 width = max(picture.shape[1] + legend_width + 2 * margin, max(line.shape[1] for line in lines) + 2 * margin)

@@ -1,0 +1,34 @@
+# ============================================================================
+# handoff.mk -- hand-off set and timing model check
+# ============================================================================
+
+HANDOFF     := build/handoff
+COMPARE_DIR := build/compare
+STA         := sta -no_init -exit
+RUN         ?=
+
+.PHONY: handoff compare-views
+
+# ---- Timing model against the block ------------------------------------------
+# The block's own port timing on the final extraction first, then the model
+# as one cell of a top level; one corner a session on either side
+compare-views:
+	@mkdir -p $(COMPARE_DIR)
+	@for corner in slow fast; do \
+	  COMPARE_SIDE=block COMPARE_CORNER=$$corner COMPARE_OUT=$(COMPARE_DIR) \
+	    $(OPENROAD) scripts/compare_views.tcl > $(COMPARE_DIR)/block_$$corner.log 2>&1 || \
+	    { tail -n 20 $(COMPARE_DIR)/block_$$corner.log; echo "compare_views failed on the block at $$corner"; exit 1; }; \
+	  COMPARE_SIDE=model COMPARE_CORNER=$$corner COMPARE_OUT=$(COMPARE_DIR) COMPARE_VIEWS=$(VIEWS) \
+	    $(STA) scripts/compare_views.tcl > $(COMPARE_DIR)/model_$$corner.log 2>&1 || \
+	    { tail -n 20 $(COMPARE_DIR)/model_$$corner.log; echo "compare_views failed on the model at $$corner"; exit 1; }; \
+	  grep -E "^(Largest|MODEL HIDES|No port)" $(COMPARE_DIR)/compare_$$corner.txt; \
+	done
+
+# ---- Hand-off set ------------------------------------------------------------
+# Gathered from the views and the sign-off run as they stand, so nothing is
+# rebuilt here; a missing input fails the target by name
+handoff:
+	@RUN=$(RUN) FLOW_DIR=$(BUILD) scripts/handoff.sh --check
+	@$(MAKE) --no-print-directory compare-views
+	@RUN=$(RUN) HANDOFF=$(HANDOFF) FLOW_DIR=$(BUILD) COMPARE_DIR=$(COMPARE_DIR) PYTHON_EXE=$(PYTHON_EXE) \
+	  scripts/handoff.sh
