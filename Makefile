@@ -51,6 +51,7 @@ export QT_QPA_PLATFORM := offscreen
 
 YOSYS    := yosys
 OPENROAD := openroad -no_init -exit
+STA      := sta -no_init -threads $(THREADS) -exit
 
 # $(call run_stage,NAME,COMMAND): log, time and, on failure, the log's tail
 define run_stage

@@ -14,7 +14,8 @@ CTS_INPUTS   := $(BUILD)/4_place.odb $(SDC_FILES) flow/cts.tcl flow/cts_repair.t
 ROUTE_INPUTS := $(BUILD)/5_1_cts.odb $(SDC_FILES) $(MODE_SDC_FILES) flow/route.tcl $(BACKEND_TCL)
 ECO_INPUTS   := $(BUILD)/5_2_route.odb $(SDC_FILES) $(MODE_SDC_FILES) flow/eco.tcl flow/extract.tcl $(BACKEND_TCL)
 FINAL_INPUTS := $(BUILD)/5_3_eco.odb $(SDC_FILES) flow/final.tcl flow/final_report.tcl flow/picture.tcl $(BACKEND_TCL)
-VIEW_INPUTS  := $(BUILD)/6_final.odb $(wildcard constraints/*) flow/views.tcl $(BACKEND_TCL)
+VIEW_INPUTS  := $(BUILD)/6_final.odb $(wildcard constraints/*) flow/views.tcl flow/views_bound.tcl \
+                flow/port_arcs.tcl $(BACKEND_TCL)
 
 $(STAMPS)/cts.sha: $(CTS_INPUTS) FORCE
 	@scripts/stamp $@ $(CTS_INPUTS) -- $(SETTINGS)
@@ -85,7 +86,9 @@ $(VIEWS)/stamp: $(STAMPS)/views.sha $(BUILD)/6_final.gds
 	@mkdir -p $(VIEWS)
 	$(call run_stage,6_views_lef,env VIEW=lef $(OPENROAD) flow/views.tcl)
 	$(call run_stage,6_views_slow,env VIEW=slow $(OPENROAD) flow/views.tcl)
+	$(call run_stage,6_views_slow_bound,env VIEW=slow $(STA) flow/views_bound.tcl)
 	$(call run_stage,6_views_fast,env VIEW=fast $(OPENROAD) flow/views.tcl)
+	$(call run_stage,6_views_fast_bound,env VIEW=fast $(STA) flow/views_bound.tcl)
 	$(call run_stage,6_views_sdc_func,env VIEW=func $(OPENROAD) flow/views.tcl)
 	$(call run_stage,6_views_sdc_mbist,env VIEW=mbist $(OPENROAD) flow/views.tcl)
 	$(call run_stage,6_views_sdc_shift,env VIEW=shift $(OPENROAD) flow/views.tcl)

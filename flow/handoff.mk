@@ -4,14 +4,15 @@
 
 HANDOFF     := build/handoff
 COMPARE_DIR := build/compare
-STA         := sta -no_init -exit
 RUN         ?=
 
 .PHONY: handoff compare-views
 
-# ---- Timing model against the block ------------------------------------------
-# The block's own port timing on the final extraction first, then the model
-# as one cell of a top level; one corner a session on either side
+# ---- Timing models against the block -----------------------------------------
+# The block's own port timing on the final extraction first, then the late and
+# early models as one cell of a top level; one corner a session on either side.
+# The target fails where a model shows more than 1 ps of setup or hold slack
+# that the block does not have.
 compare-views:
 	@mkdir -p $(COMPARE_DIR)
 	@for corner in slow fast; do \
@@ -23,6 +24,10 @@ compare-views:
 	    { tail -n 20 $(COMPARE_DIR)/model_$$corner.log; echo "compare_views failed on the model at $$corner"; exit 1; }; \
 	  grep -E "^(Largest|MODEL HIDES|No port)" $(COMPARE_DIR)/compare_$$corner.txt; \
 	done
+	@if grep -q "^MODEL HIDES" $(COMPARE_DIR)/compare_slow.txt $(COMPARE_DIR)/compare_fast.txt; then \
+	  echo "COMPARE VIEWS FAIL: a timing model hides setup or hold, see $(COMPARE_DIR)"; exit 1; \
+	fi
+	@echo "COMPARE VIEWS PASS: no model hides setup or hold by more than 1 ps"
 
 # ---- Hand-off set ------------------------------------------------------------
 # Gathered from the views and the sign-off run as they stand, so nothing is

@@ -30,8 +30,16 @@ if {$view in $corner_names} {
   set_propagated_clock [all_clocks]
   set_drive 0 [all_inputs]
   set_clock_latency -source 0 [all_clocks]
-  write_timing_model -scene $view -library_name $::env(DESIGN_TOP)_$view \
-    $views/$::env(DESIGN_TOP)_$view.lib
+  set raw_model $results/6_views_${view}_raw.lib
+  write_timing_model -scene $view -library_name $::env(DESIGN_TOP)_$view $raw_model
+
+  # ---- Block port arcs -------------------------------------------------------
+  # write_timing_model sets the derates aside and keeps only the longest path
+  # to each output, so views_bound.tcl moves every raw arc onto the block's
+  # own slack, measured here with the derates back in place and the SDC's
+  # 4 fF on every output.
+  source [file dirname [info script]]/port_arcs.tcl
+  write_port_arcs $results/6_views_${view}_block_arcs.txt [model_clocks $raw_model]
   exit
 }
 

@@ -126,10 +126,14 @@ if {$side eq "block"} {
 # ============================================================================
 # Model as one cell of a top level
 # ============================================================================
-set views   $::env(COMPARE_VIEWS)
-set netlist $views/6_final.v
+set views       $::env(COMPARE_VIEWS)
+set netlist     $views/6_final.v
+set late_model  $views/cleome_mvr_$corner.lib
+set early_model $views/cleome_mvr_${corner}_early.lib
 
-read_liberty $views/cleome_mvr_$corner.lib
+# As at the top, the late model serves setup and the early model hold
+read_liberty -max $late_model
+read_liberty -min $early_model
 
 # ---- Top level ---------------------------------------------------------------
 # One instance, each pin on a top port of its own name, ports declared as in
@@ -225,7 +229,8 @@ proc arcs {direction clock zero_max zero_min} {
 }
 
 set report [open $out_dir/compare_$corner.txt w]
-puts $report "Liberty model $views/cleome_mvr_$corner.lib against 6_final.odb with 6_final_$corner.spef"
+puts $report "Liberty models $late_model (max) and $early_model (min)"
+puts $report "against 6_final.odb with 6_final_$corner.spef"
 puts $report "Arcs in ps at the block's clock pin, with the clock uncertainty of the func SDC included;"
 puts $report "difference = model - block, so a positive hold difference is hold hidden from the top."
 puts $report ""
@@ -236,7 +241,9 @@ puts $report [format "%-8s %-20s %9s %9s %9s  %-26s %9s %9s  %9s %9s" \
 
 set worst_setup {0.0 ""}
 set worst_hold  {0.0 ""}
-set hidden {}
+set hidden_setup {}
+set hidden_hold  {}
+set tolerance 1.0
 foreach {prefix clock} $interfaces {
   set interface [string trimright [string map {apb_p apb} $prefix] _]
   foreach direction {input output} {
@@ -282,8 +289,11 @@ foreach {prefix clock} $interfaces {
       }
     }
     foreach row $rows {
-      if {[lindex $row 4] > 0.5} {
-        lappend hidden [list [lindex $row 0] [lindex $row 4]]
+      if {[lindex $row 3] > $tolerance} {
+        lappend hidden_setup [list [lindex $row 0] [lindex $row 3]]
+      }
+      if {[lindex $row 4] > $tolerance} {
+        lappend hidden_hold [list [lindex $row 0] [lindex $row 4]]
       }
     }
   }
@@ -292,12 +302,15 @@ foreach {prefix clock} $interfaces {
 puts $report ""
 puts $report [format "Largest setup difference at %s: %.2f ps at %s" $corner {*}$worst_setup]
 puts $report [format "Largest hold difference at %s:  %.2f ps at %s" $corner {*}$worst_hold]
-if {[llength $hidden] > 0} {
-  set hidden [lsort -real -decreasing -index 1 $hidden]
-  puts $report [format "MODEL HIDES HOLD at %s on %d ports, up to %.2f ps at %s" $corner \
-    [llength $hidden] [lindex $hidden 0 1] [lindex $hidden 0 0]]
-} else {
-  puts $report "No port's hold is hidden by more than 0.5 ps at $corner"
+foreach {check hidden} [list SETUP $hidden_setup HOLD $hidden_hold] {
+  if {[llength $hidden] > 0} {
+    set hidden [lsort -real -decreasing -index 1 $hidden]
+    puts $report [format "MODEL HIDES %s at %s on %d ports, up to %.2f ps at %s" $check $corner \
+      [llength $hidden] [lindex $hidden 0 1] [lindex $hidden 0 0]]
+  }
+}
+if {[llength $hidden_setup] + [llength $hidden_hold] == 0} {
+  puts $report [format "No port's setup or hold is hidden by more than %.1f ps at %s" $tolerance $corner]
 }
 close $report
 puts [exec cat $out_dir/compare_$corner.txt]

@@ -31,6 +31,8 @@ inputs=(
   "$views/$top.lef"
   "$views/${top}_slow.lib"
   "$views/${top}_fast.lib"
+  "$views/${top}_slow_early.lib"
+  "$views/${top}_fast_early.lib"
   "$views/6_final.v"
   "$views/6_final_slow.spef"
   "$views/6_final_fast.spef"
@@ -97,8 +99,10 @@ mkdir -p "$handoff/ir" "$handoff/mbist" "$handoff/timing"
 # ---- Views -------------------------------------------------------------------
 cp "$views/6_final.gds"        "$handoff/$top.gds"
 cp "$views/$top.lef"           "$handoff/$top.lef"
-cp "$views/${top}_slow.lib"    "$handoff/${top}_slow.lib"
-cp "$views/${top}_fast.lib"    "$handoff/${top}_fast.lib"
+for corner in slow fast; do
+  cp "$views/${top}_$corner.lib"         "$handoff/${top}_$corner.lib"
+  cp "$views/${top}_${corner}_early.lib" "$handoff/${top}_${corner}_early.lib"
+done
 cp "$views/6_final.v"          "$handoff/$top.v"
 cp "$views/6_final_slow.spef"  "$handoff/${top}_slow.spef"
 cp "$views/6_final_fast.spef"  "$handoff/${top}_fast.spef"
