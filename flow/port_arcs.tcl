@@ -22,19 +22,8 @@ proc model_clocks {lib_file} {
 }
 
 # ---- Measurement -------------------------------------------------------------
-proc rise_fall_slacks {port} {
-  set slacks {}
-  foreach property {slack_max_rise slack_max_fall slack_min_rise slack_min_fall} {
-    lappend slacks [get_property $port $property]
-  }
-  return $slacks
-}
-
 # Every port delay is 0 against the clock edge at the block's own clock pin
-proc write_port_arcs {file_name clocks} {
-  set channel [open $file_name w]
-  puts $channel [format "# %-24s %-6s %12s %12s %12s %12s" \
-    port dir max_rise max_fall min_rise min_fall]
+proc set_zero_port_delays {clocks} {
   set ports {}
   foreach port [get_ports *] {
     set name [get_full_name $port]
@@ -51,9 +40,30 @@ proc write_port_arcs {file_name clocks} {
     }
     lappend ports $port
   }
+  return $ports
+}
+
+proc port_slacks {ports} {
+  set slacks {}
   foreach port $ports {
-    puts $channel [format "%-26s %-6s %12s %12s %12s %12s" \
-      [get_full_name $port] [get_property $port direction] {*}[rise_fall_slacks $port]]
+    set values {}
+    foreach property {slack_max_rise slack_max_fall slack_min_rise slack_min_fall} {
+      lappend values [get_property $port $property]
+    }
+    dict set slacks [get_full_name $port] $values
+  }
+  return $slacks
+}
+
+# One row for each port and input edge, ideal or from the sign-off driver
+proc write_port_arcs {file_name ideal driven} {
+  set channel [open $file_name w]
+  puts $channel [format "# %-24s %-6s %12s %12s %12s %12s" \
+    port edges max_rise max_fall min_rise min_fall]
+  foreach {edges slacks} [list ideal $ideal driven $driven] {
+    dict for {name values} $slacks {
+      puts $channel [format "%-26s %-6s %12s %12s %12s %12s" $name $edges {*}$values]
+    }
   }
   close $channel
 }
@@ -65,8 +75,8 @@ proc read_port_arcs {file_name} {
     if {$line eq "" || [string index $line 0] eq "#"} {
       continue
     }
-    lassign $line name direction max_rise max_fall min_rise min_fall
-    dict set arcs $name [list $max_rise $max_fall $min_rise $min_fall]
+    lassign $line name edges max_rise max_fall min_rise min_fall
+    dict set arcs "$name $edges" [list $max_rise $max_fall $min_rise $min_fall]
   }
   close $channel
   return $arcs

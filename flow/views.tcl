@@ -37,9 +37,14 @@ if {$view in $corner_names} {
   # write_timing_model sets the derates aside and keeps only the longest path
   # to each output, so views_bound.tcl moves every raw arc onto the block's
   # own slack, measured here with the derates back in place and the SDC's
-  # 4 fF on every output.
+  # 4 fF on every output. The second measurement puts sign-off's port driver
+  # on every input, clock pins included, for the effect of a real edge.
   source [file dirname [info script]]/port_arcs.tcl
-  write_port_arcs $results/6_views_${view}_block_arcs.txt [model_clocks $raw_model]
+  set ports [set_zero_port_delays [model_clocks $raw_model]]
+  set ideal [port_slacks $ports]
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+  set driven [port_slacks $ports]
+  write_port_arcs $results/6_views_${view}_block_arcs.txt $ideal $driven
   exit
 }
 

@@ -1,6 +1,7 @@
 # ============================================================================
 # views_bound.tcl -- early and late timing models of one corner
 # ============================================================================
+source [file dirname [info script]]/config.tcl
 source [file dirname [info script]]/port_arcs.tcl
 
 set corner  $::env(VIEW)
@@ -11,6 +12,10 @@ set views   $results/views
 set raw_model [file join $results 6_views_${corner}_raw.lib]
 read_liberty $raw_model
 set clocks [model_clocks $raw_model]
+
+# Sign-off's port driver
+set buffer_library [lsearch -inline [corner_libs [dict get {slow SS fast FF} $corner]] *_INVBUF_RVT_*]
+read_liberty $buffer_library
 
 # ---- Top level ---------------------------------------------------------------
 # One instance, each pin on a top port of its own name, ports declared as in
@@ -46,27 +51,38 @@ source constraints/clocks_func.tcl
 set_propagated_clock [all_clocks]
 set_drive 0 [all_inputs]
 set_load 4.0 [all_outputs]
-write_port_arcs $results/6_views_${corner}_raw_arcs.txt $clocks
+set ports [set_zero_port_delays $clocks]
+set ideal [port_slacks $ports]
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set driven [port_slacks $ports]
+write_port_arcs $results/6_views_${corner}_raw_arcs.txt $ideal $driven
 
 # ---- Shifts ------------------------------------------------------------------
-# Each shift is the raw model's slack less the block's, so a positive shift is
-# margin that the raw model shows and the block does not have
+# A difference is the raw model's slack less the block's, so a positive one is
+# margin that the raw model shows and the block does not have. Each arc moves
+# by the larger difference of the two input edges, which leaves the model
+# equal to the block at one of them and pessimistic at the other.
 set block_arcs [read_port_arcs $results/6_views_${corner}_block_arcs.txt]
 set raw_arcs   [read_port_arcs $results/6_views_${corner}_raw_arcs.txt]
 set shifts {}
 set missing {}
-dict for {name block_slacks} $block_arcs {
-  set raw_slacks [dict get $raw_arcs $name]
+dict for {key block_slacks} $block_arcs {
+  set name [lindex $key 0]
+  set raw_slacks [dict get $raw_arcs $key]
   foreach block_slack $block_slacks raw_slack $raw_slacks \
     check {max max min min} edge {rise fall rise fall} {
     if {![is_timed $block_slack]} {
       continue
     }
     if {![is_timed $raw_slack]} {
-      lappend missing "$name $check $edge"
+      lappend missing "$key $check $edge"
       continue
     }
-    dict set shifts "$name $check $edge" [expr {$raw_slack - $block_slack}]
+    set difference [expr {$raw_slack - $block_slack}]
+    set arc "$name $check $edge"
+    if {![dict exists $shifts $arc] || $difference > [dict get $shifts $arc]} {
+      dict set shifts $arc $difference
+    }
   }
 }
 if {[llength $missing] > 0} {

@@ -107,16 +107,22 @@ if {$side eq "block"} {
   source constraints/ports_func.tcl
   set signoff [port_slacks]
 
+  # ---- Arcs at zero port delay with the driver -------------------------------
+  set_zero_port_delays
+  set driven [port_slacks]
+
   # ---- Table -----------------------------------------------------------------
   set channel [open $out_dir/block_$corner.txt w]
-  puts $channel [format "# %-24s %-8s %-6s %-8s %10s %10s %10s %10s %10s %10s" \
-    port interface dir clock zero_max zero_min budget_max budget_min signoff_max signoff_min]
+  puts $channel [format "# %-24s %-8s %-6s %-8s %10s %10s %10s %10s %10s %10s %10s %10s" \
+    port interface dir clock zero_max zero_min budget_max budget_min signoff_max signoff_min \
+    driven_max driven_min]
   foreach port [interface_ports] {
     set name [get_full_name $port]
     lassign [interface_of $name] interface clock
-    puts $channel [format "%-26s %-8s %-6s %-8s %10.2f %10.2f %10.2f %10.2f %10.2f %10.2f" \
+    puts $channel [format "%-26s %-8s %-6s %-8s %10.2f %10.2f %10.2f %10.2f %10.2f %10.2f %10.2f %10.2f" \
       $name $interface [get_property $port direction] $clock \
-      {*}[dict get $zero $name] {*}[dict get $budget $name] {*}[dict get $signoff $name]]
+      {*}[dict get $zero $name] {*}[dict get $budget $name] {*}[dict get $signoff $name] \
+      {*}[dict get $driven $name]]
   }
   close $channel
   puts "wrote $out_dir/block_$corner.txt"
@@ -134,6 +140,10 @@ set early_model $views/cleome_mvr_${corner}_early.lib
 # As at the top, the late model serves setup and the early model hold
 read_liberty -max $late_model
 read_liberty -min $early_model
+
+# Sign-off's port driver
+source [file join [file dirname [info script]] .. flow config.tcl]
+read_liberty [lsearch -inline [corner_libs [dict get {slow SS fast FF} $corner]] *_INVBUF_RVT_*]
 
 # ---- Top level ---------------------------------------------------------------
 # One instance, each pin on a top port of its own name, ports declared as in
@@ -183,9 +193,10 @@ foreach line [split [read $channel] \n] {
   if {$line eq "" || [string index $line 0] eq "#"} {
     continue
   }
-  lassign $line name interface direction clock zero_max zero_min budget_max budget_min signoff_max signoff_min
+  lassign $line name interface direction clock zero_max zero_min budget_max budget_min signoff_max signoff_min \
+    driven_max driven_min
   dict set block $name [list $interface $direction $clock $zero_max $zero_min $budget_max $budget_min \
-    $signoff_max $signoff_min]
+    $signoff_max $signoff_min $driven_max $driven_min]
 }
 close $channel
 
@@ -217,6 +228,14 @@ foreach port [interface_ports] {
 }
 set budget [port_slacks]
 
+# ---- Arcs at zero port delay with the driver ---------------------------------
+# The driver's own delay counts on both sides, so what remains is the effect
+# of a real edge at the data and clock pins, which the model's scalar checks
+# and clock tree paths do not follow
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_zero_port_delays
+set driven [port_slacks]
+
 # ---- Comparison --------------------------------------------------------------
 # A difference is the model's slack less the block's, so a positive hold
 # difference is hold that the model hides from the top
@@ -233,6 +252,8 @@ puts $report "Liberty models $late_model (max) and $early_model (min)"
 puts $report "against 6_final.odb with 6_final_$corner.spef"
 puts $report "Arcs in ps at the block's clock pin, with the clock uncertainty of the func SDC included;"
 puts $report "difference = model - block, so a positive hold difference is hold hidden from the top."
+puts $report "The table is at the budgets below; the port driver lines are at zero port delay with"
+puts $report "BUFx2_ASAP7_75t_R on every input of the block and of the top."
 puts $report ""
 puts $report [format "%-8s %-20s %9s %9s %9s  %-26s %9s %9s  %9s %9s" \
   Interface Arc "Block" "Model" "Diff" "Worst port" "Setup" "Hold" "Setup" "Hold"]
@@ -243,26 +264,37 @@ set worst_setup {0.0 ""}
 set worst_hold  {0.0 ""}
 set hidden_setup {}
 set hidden_hold  {}
+set worst_driven_setup {-1e30 ""}
+set worst_driven_hold  {-1e30 ""}
+set hidden_driven_setup {}
+set hidden_driven_hold  {}
 set tolerance 1.0
 foreach {prefix clock} $interfaces {
   set interface [string trimright [string map {apb_p apb} $prefix] _]
   foreach direction {input output} {
     set rows {}
     dict for {name entry} $block {
-      lassign $entry port_interface port_direction port_clock zero_max zero_min budget_max budget_min
+      lassign $entry port_interface port_direction port_clock zero_max zero_min budget_max budget_min \
+        signoff_max signoff_min driven_max driven_min
       if {$port_interface ne $interface || $port_direction ne $direction} {
         continue
       }
       lassign [dict get $zero $name] model_zero_max model_zero_min
       lassign [dict get $budget $name] model_budget_max model_budget_min
+      lassign [dict get $driven $name] model_driven_max model_driven_min
       if {![is_timed $zero_max] || ![is_timed $zero_min] || ![is_timed $model_zero_max] || ![is_timed $model_zero_min]} {
         continue
+      }
+      set driven_diffs {}
+      foreach block_value [list $driven_max $driven_min] model_value [list $model_driven_max $model_driven_min] {
+        lappend driven_diffs [expr {[is_timed $block_value] && [is_timed $model_value] ? $model_value - $block_value : 0.0}]
       }
       lappend rows [list $name \
         [arcs $direction $clock $zero_max $zero_min] \
         [arcs $direction $clock $model_zero_max $model_zero_min] \
         [expr {$model_budget_max - $budget_max}] [expr {$model_budget_min - $budget_min}] \
-        $budget_max $budget_min $model_budget_max $model_budget_min]
+        $budget_max $budget_min $model_budget_max $model_budget_min \
+        $driven_diffs]
     }
     if {[llength $rows] == 0} {
       continue
@@ -289,6 +321,19 @@ foreach {prefix clock} $interfaces {
       }
     }
     foreach row $rows {
+      lassign [lindex $row 9] setup_driven hold_driven
+      if {$setup_driven > [lindex $worst_driven_setup 0]} {
+        set worst_driven_setup [list $setup_driven [lindex $row 0]]
+      }
+      if {$hold_driven > [lindex $worst_driven_hold 0]} {
+        set worst_driven_hold [list $hold_driven [lindex $row 0]]
+      }
+      if {$setup_driven > $tolerance} {
+        lappend hidden_driven_setup [list [lindex $row 0] $setup_driven]
+      }
+      if {$hold_driven > $tolerance} {
+        lappend hidden_driven_hold [list [lindex $row 0] $hold_driven]
+      }
       if {[lindex $row 3] > $tolerance} {
         lappend hidden_setup [list [lindex $row 0] [lindex $row 3]]
       }
@@ -302,14 +347,21 @@ foreach {prefix clock} $interfaces {
 puts $report ""
 puts $report [format "Largest setup difference at %s: %.2f ps at %s" $corner {*}$worst_setup]
 puts $report [format "Largest hold difference at %s:  %.2f ps at %s" $corner {*}$worst_hold]
-foreach {check hidden} [list SETUP $hidden_setup HOLD $hidden_hold] {
+puts $report [format "Largest setup difference with the port driver at %s: %.2f ps at %s" \
+  $corner {*}$worst_driven_setup]
+puts $report [format "Largest hold difference with the port driver at %s:  %.2f ps at %s" \
+  $corner {*}$worst_driven_hold]
+foreach {check where hidden} [list \
+  SETUP "" $hidden_setup HOLD "" $hidden_hold \
+  SETUP " with the port driver" $hidden_driven_setup HOLD " with the port driver" $hidden_driven_hold] {
   if {[llength $hidden] > 0} {
     set hidden [lsort -real -decreasing -index 1 $hidden]
-    puts $report [format "MODEL HIDES %s at %s on %d ports, up to %.2f ps at %s" $check $corner \
+    puts $report [format "MODEL HIDES %s%s at %s on %d ports, up to %.2f ps at %s" $check $where $corner \
       [llength $hidden] [lindex $hidden 0 1] [lindex $hidden 0 0]]
   }
 }
-if {[llength $hidden_setup] + [llength $hidden_hold] == 0} {
+if {[llength $hidden_setup] + [llength $hidden_hold] + [llength $hidden_driven_setup] \
+    + [llength $hidden_driven_hold] == 0} {
   puts $report [format "No port's setup or hold is hidden by more than %.1f ps at %s" $tolerance $corner]
 }
 close $report
