@@ -38,8 +38,12 @@ File                              Contents
                                   cells are empty, since the kit has no layout
                                   for them
 ``cleome_mvr.lef``                Abstract with pins and obstructions
-``cleome_mvr_slow.lib``           Timing model, func mode, SS (0.63 V, 100 C)
-``cleome_mvr_fast.lib``           Timing model, func mode, FF
+``cleome_mvr_slow.lib``           Late timing model, func mode, SS (0.63 V,
+                                  100 C), for maximum delays (section 5)
+``cleome_mvr_slow_early.lib``     Early timing model, func mode, SS, for
+                                  minimum delays
+``cleome_mvr_fast.lib``           Late timing model, func mode, FF
+``cleome_mvr_fast_early.lib``     Early timing model, func mode, FF
 ``cleome_mvr.v``                  Final netlist with the scan chains stitched
 ``cleome_mvr_slow.spef``          Parasitics for the SS corner
 ``cleome_mvr_fast.spef``          Parasitics for the FF corner
@@ -47,7 +51,7 @@ File                              Contents
 ``cleome_mvr_scan.txt``           Chain and shift-group definition (section 7)
 ``ir/``                           IR maps of both workloads and ``ir_maps.txt``
 ``mbist/``                        Memory BIST runs on the final netlist
-``timing/``                       Model against the block, at SS and at FF
+``timing/``                       Models against the block, at SS and at FF
 ``MANIFEST``                      SHA-256 and size of each file, the run name,
                                   the commit and whether its tree was clean
 ================================  =============================================
@@ -55,7 +59,7 @@ File                              Contents
 The mode SDC files were written on the block's own netlist, and their port
 delays refer to a register clock pin inside it (section 5). They serve an
 analysis of the block's netlist with its SPEF, not a top level that uses the
-Liberty model. Both SPEF files of R7 are identical, because the extraction
+Liberty models. Both SPEF files of R7 are identical, because the extraction
 uses the kit's one set of layer resistances and capacitances at every corner.
 
 The memory BIST log comes from sign-off's gate-level simulation of the final
@@ -178,7 +182,7 @@ FF       165.1           214.4           49.4       350 / 80
 
 The latest sink at both corners is ``active_collocated_poc[30]_reg``. A
 top-level clock tree must balance the block's ``core_clk`` pin against its
-own registers with this insertion in mind, because the timing model carries
+own registers with this insertion in mind, because the timing models carry
 it as a clock tree path.
 
 ``apb_clk`` (10 ns, asynchronous to ``core_clk``) enters on the south edge.
@@ -236,34 +240,77 @@ The minimum delays of the budgets are 0, so a hold slack h allows the top a
 minimum delay down to -h on that interface. The tightest are the band and
 APB inputs at FF (13.2 and 12.0 ps).
 
-``make compare-views`` (also run by ``make handoff``) times the Liberty model
-as one cell of a top level with the func SDC's clocks and these budgets, and
-compares each port with the block's own timing on the final extraction. Its
-result for R7 is given in the following table as the model's slack less the
-block's, in ps, so every positive figure is margin that the model shows and
-the block does not have.
+The block is delivered with two Liberty models for each corner, both of the
+func mode, given in the following table.
 
-=============================  ========================  ========================
-Arc                            SS, largest (port)        FF, largest (port)
-=============================  ========================  ========================
-Input setup                    +40.7 (apb_paddr[4])      +20.9 (apb_paddr[4])
-Input hold                     +22.6 (window_data[106])  +13.8 (window_data[106])
-Output clock-to-output, max    +21.9 (window_ready)      +15.2 (window_ready)
-Output clock-to-output, min    +235.5 (decided_ready)    +147.2 (decided_ready)
-=============================  ========================  ========================
+=========  ==============================  ======================================
+Model      Files                           Arcs
+=========  ==============================  ======================================
+Late       ``cleome_mvr_slow.lib``,        Setup and hold checks of the block,
+           ``cleome_mvr_fast.lib``         clock-to-output of its longest paths
+Early      ``cleome_mvr_slow_early.lib``,  The same checks, clock-to-output of
+           ``cleome_mvr_fast_early.lib``   its shortest paths
+=========  ==============================  ======================================
 
-The model therefore hides hold at the top in R7, on 589 ports at each
-corner. Its input hold requirements are up to 22.6 ps smaller than the
-block's at SS (13.8 ps at FF), and its minimum clock-to-output times are up
-to 235.5 ps larger at SS (147.2 ps at FF). With the block timed without OCV
-at SS, the input arcs agree to 0.01 ps, so the input difference is the 5% OCV
-that the model leaves out, and setup is optimistic by the same cause. The
-output difference remains without OCV (213.9 ps at SS). The model's minimum
-clock-to-output stays close to its maximum (598.2 against 638.7 ps at
-``source_ready`` at SS, where the block has 475.8 and 658.9 ps), so the short
-paths to these outputs are lost. Until the views are rebuilt, hold at the top must
-be closed on the block's netlist and SPEF, or with these figures added to the
-model's hold requirements and taken off its minimum clock-to-output times.
+A top level must read both models of a corner, the late one for maximum
+delays and the early one for minimum delays. In OpenSTA this is done as
+follows (with ``-corner`` where the top defines corners)::
+
+    read_liberty -max cleome_mvr_slow.lib
+    read_liberty -min cleome_mvr_slow_early.lib
+
+The late model read alone hides hold at the outputs. Both models carry the
+same clock tree paths on ``core_clk`` and ``apb_clk``, so setup and hold see
+one clock inside the block. The block's 5% OCV, with 10% on the SRAM delays,
+is folded into every check and clock-to-output, and the models carry no OCV
+of their own beyond it. A derate that the top sets must therefore leave the
+``cleome_mvr`` instance out, or the block's variation is counted twice.
+
+The views stage builds the models in two sessions for each corner. The first
+writes a raw model with OpenSTA's ``write_timing_model`` from the func SDC,
+with propagated clocks, no port driving cell and no source latency. That
+command sets the SDC's derates aside while it times the block, and for every
+output it keeps only the longest path from the clock. The same session then
+times the block's own ports at zero port delay with the derates in place and
+4 fF on every output, each edge of every port for setup and hold, once with
+ideal input edges and once with sign-off's ``BUFx2_ASAP7_75t_R`` driving
+every input, clock pins included. The second session (``flow/views_bound.tcl``)
+times the raw model as one cell of a top level at the same points. Each check
+and each clock-to-output table is then moved by the larger of its two
+differences, so every arc equals the block at one of the two points and is
+pessimistic at the other. An output table moves as a whole, so its slope
+with load stays that of the port's own driver in the raw model.
+
+``make compare-views`` (also run by ``make handoff``) reads both models of a
+corner as a top level would, with the func SDC's clocks. It times them at the
+budgets above with ideal input edges, and at zero port delay with the BUFx2
+driver on every input, and compares each port with the block's own timing on
+the final extraction. It fails if either model shows more than 1 ps of setup
+or hold slack at any port that the block does not have. The largest
+differences on R7's layout (run M1), as the model's slack less the block's,
+are given in the following table (ps) for the model that R7 handed off and
+for the models of the present views stage.
+
+===================  ======================  =====================  ======================  =======================
+Arc                  SS, R7 model            SS, present            FF, R7 model            FF, present
+===================  ======================  =====================  ======================  =======================
+Setup, ideal edges   +40.7 (apb_paddr[4])    -17.5 (band_data[36])  +20.9 (apb_paddr[4])    -4.5 (decided_data[12])
+Hold, ideal edges    +235.5 (decided_ready)  -8.1 (band_data[46])   +147.2 (decided_ready)  -6.4 (band_data[46])
+Setup, BUFx2 driver  +43.5 (apb_paddr[3])    +0.0 (apb_prdata[8])   +21.6 (apb_paddr[4])    +0.0 (apb_prdata[17])
+Hold, BUFx2 driver   +233.0 (decided_ready)  0.0 (band_x[6])        +146.4 (decided_ready)  0.0 (window_data[79])
+Ports over 1 ps      589 setup, 589 hold     0                      589 setup, 589 hold     0
+===================  ======================  =====================  ======================  =======================
+
+In the table, setup covers input setup and maximum clock-to-output, and hold
+covers input hold and minimum clock-to-output. With ideal edges the
+difference of largest size is given, and with the driver the largest one.
+Each present model equals the block at one of the two points and is
+pessimistic at the other. With ideal edges the models are pessimistic by up
+to 17.5 ps on input setup and 8.1 ps on input hold at SS, and by 6.2 ps on
+maximum clock-to-output, because a real clock edge delays the block's own
+tree. The comparison thus checks the shifts and the ``-min`` and ``-max``
+reading, not the rest of the tables, and loads other than 4 fF and edges
+slower than the driver's have not been compared (section 10).
 
 6 Power
 =======
@@ -405,9 +452,9 @@ The open items of R7 are given in the following table with their figures.
 ====================================  =========================================================
 Item                                  Figure
 ====================================  =========================================================
-Timing model hides hold               Up to 235.5 ps on outputs and 22.6 ps on inputs at SS
-                                      (section 5). The views stage must be changed and the
-                                      model checked again
+Timing models between their points    Checked against the block only at 4 fF per output, with
+                                      ideal input edges and with the BUFx2 driver (section 5).
+                                      Other loads and slower edges are not checked
 ECO buffer repair                     Has not finished a route on this block. Trial E1 on R6
                                       stopped on DRT-1231 after 82 minutes. R7 needed no repair
 Clock cell inputs inside the tree     Up to 91.5 ps of slew at TT (60 of 2,337 inputs over

@@ -81,11 +81,10 @@ estimate and carries the 10% derate.
   edge, which the ring's preset recovery and removal times require.
 - The SRAM views are typical-only, so the macro paths rest on estimates with
   a 10% derate.
-- The Liberty model hides hold at the top (row `timing_model_hold` of
-  `signoff/pending`). On R7, `make compare-views` gives the model up to
-  235.5 ps more hold slack than the block at SS on the ready outputs, whose
-  minimum clock-to-output in the model stays close to its maximum, and up to
-  22.6 ps on the inputs, because the model carries no OCV.
+- The Liberty models of each corner come as a late and an early model, which
+  a top must read with `read_liberty -max` and `-min`. They are checked
+  against the block only with 4 fF on every output, with ideal input edges
+  and with a BUFx2 driver on every input.
 
 ## Layout of the repository
 
@@ -127,6 +126,6 @@ planted faults of both checks. From a clean clone with an empty HOME it took
 | `make cts`, `route`, `eco`, `final`, `views` | Clock tree and repair, routing, timing ECO on the routed database, final layout and GDS, hand-off views |
 | `make check-clock`, `check-ir-shift`, `ir-maps` | core_clk insertion and skew at SS and FF; shift workload IR drop; IR maps of both workloads |
 | `make signoff` | Every stage from a clean checkout to GDS, then the full sign-off run and the project's checks |
-| `make handoff RUN=Rn` | After `make signoff`, the hand-off set with its manifest in `build/handoff`, and the timing model checked against the block (`make compare-views`) |
+| `make handoff RUN=Rn` | After `make signoff`, the hand-off set with its manifest in `build/handoff`, and the timing models checked against the block (`make compare-views`) |
 
 Build outputs go to `build/`, which is never committed.
