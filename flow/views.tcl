@@ -30,8 +30,21 @@ if {$view in $corner_names} {
   set_propagated_clock [all_clocks]
   set_drive 0 [all_inputs]
   set_clock_latency -source 0 [all_clocks]
-  write_timing_model -scene $view -library_name $::env(DESIGN_TOP)_$view \
-    $views/$::env(DESIGN_TOP)_$view.lib
+  set raw_model $results/6_views_${view}_raw.lib
+  write_timing_model -scene $view -library_name $::env(DESIGN_TOP)_$view $raw_model
+
+  # ---- Block port arcs -------------------------------------------------------
+  # write_timing_model sets the derates aside and keeps only the longest path
+  # to each output, so views_bound.tcl moves every raw arc onto the block's
+  # own slack, measured here with the derates back in place and the SDC's
+  # 4 fF on every output. The second measurement puts sign-off's port driver
+  # on every input, clock pins included, for the effect of a real edge.
+  source [file dirname [info script]]/port_arcs.tcl
+  set ports [set_zero_port_delays [model_clocks $raw_model]]
+  set ideal [port_slacks $ports]
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+  set driven [port_slacks $ports]
+  write_port_arcs $results/6_views_${view}_block_arcs.txt $ideal $driven
   exit
 }
 
