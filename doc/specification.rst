@@ -306,6 +306,26 @@ divider built from the kit's cells (``make prove-test-phase``, in CI), with
 at ``scan_clk`` edges. A cover point shows ``test_phase`` rising and falling,
 and a phase register that toggles one edge early fails the proof.
 
+Every pin on a clock path is held to a transition of at most 80 ps, at every
+corner and in every mode (``set_max_transition -clock_path`` on all clocks).
+The limit carries the kit's 60 ps bar for register clock pins at TT over to SS.
+In the kit's SLVT Liberty, BUFx12f_ASAP7_75t_SL, the cell of the trunk and of
+most of the tree, has a rising output transition of 47.9 ps at SS against 34.3
+ps at TT for a 40 ps input edge and a 46 fF load, a ratio of 1.40 (the falling
+edge gives 1.29). The 60 ps bar therefore reads as 84 ps at SS, and the limit
+is set a little under it. At FF the same point reads 0.80 of TT, so a cell's
+own edge binds at SS. An edge shaped by a long wire reads much the same at
+every corner (on R7 the worst clock pin read 97.5 ps at SS, 91.5 ps at TT and
+91.2 ps at FF), so the check covers all three. A tighter limit would need more
+buffer stages, and the tree has no room for them. On run R7 it read 317.6 ps of
+insertion and 68.3 ps of skew at SS, against the caps of 350 ps and 80 ps,
+while one BUFx12f stage costs about 36 ps at SS at the same point. The tree is
+built to 68 ps (15% under the limit) with placement parasitics, by sizing
+drivers and splitting long or heavily loaded feeds, because routing adds slew.
+The check reads every clock pin on the final extraction at SS, TT and FF in
+each mode. TT reads the slow corner's SPEF, since the kit has one set of
+extraction rules.
+
 Repair margins are set by how far each estimate lies from the extraction of
 the routed layout. The margins and the differences that set them are given
 in the following table (differences measured on run R4).

@@ -93,7 +93,7 @@ $(VIEWS)/stamp: $(STAMPS)/views.sha $(BUILD)/6_final.gds
 	cp $(BUILD)/6_final.gds $(BUILD)/6_final.v $(BUILD)/6_final_slow.spef $(BUILD)/6_final_fast.spef $(VIEWS)/
 	@touch $@
 
-.PHONY: cts route eco final views check-clock check-clock-fault
+.PHONY: cts route eco final views check-clock check-clock-fault check-clock-slew check-clock-slew-fault
 cts:   $(BUILD)/5_1_cts.odb
 route: $(BUILD)/5_2_route.odb
 eco:   $(BUILD)/5_3_eco.odb
@@ -117,3 +117,48 @@ check-clock-fault: final
 	  grep -q "skew" build/faults/check_clock_tree.log && \
 	  echo "check_clock_tree fails on a 5 ps skew limit, as it must"; \
 	fi
+
+# ---- Clock slew check --------------------------------------------------------
+# Every clock pin in every sign-off mode, at each corner. The kit has one set
+# of extraction rules, so TT reads the slow corner's SPEF. SLEW_FLOW names
+# another build's final layout, which is then read as it is.
+SLEW_FLOW        ?= $(BUILD)
+SLEW_CORNERS     := SS:slow TT:slow FF:fast
+SLEW_MODES       := func mbist shift capture
+CLOCK_SLEW_CHECK := $(OPENROAD) scripts/check_clock_slew.tcl
+
+check-clock-slew: $(if $(filter $(BUILD),$(SLEW_FLOW)),final)
+	@mkdir -p build/clock_slew
+	@status=0; \
+	for entry in $(SLEW_CORNERS); do \
+	  corner=$${entry%%:*}; spef=$(SLEW_FLOW)/6_final_$${entry#*:}.spef; \
+	  for mode in $(SLEW_MODES); do \
+	    log=build/clock_slew/$${corner}_$$mode.txt; \
+	    SLEW_DB=$(SLEW_FLOW)/6_final.odb SLEW_SPEF=$$spef SLEW_CORNER=$$corner \
+	      SLEW_SDC=constraints/$$mode.sdc $(CLOCK_SLEW_CHECK) > $$log 2>&1 || status=1; \
+	    grep -E "^CLOCK SLEW (PASS|FAIL)" $$log || \
+	      { echo "check_clock_slew gave no verdict at $$corner in $$mode, see $$log"; status=1; }; \
+	  done; \
+	done; \
+	exit $$status
+
+# The check must fail on the final layout with the second trunk buffer
+# swapped for the kit's weakest buffer, and name that driver
+SLEW_FAULT_DRIVER := core_clk_trunk_buffer2
+SLEW_FAULT_CELL   := BUFx2_ASAP7_75t_SL
+
+check-clock-slew-fault: $(if $(filter $(BUILD),$(SLEW_FLOW)),final)
+	@mkdir -p build/faults
+	SLEW_DB=$(SLEW_FLOW)/6_final.odb FAULT_DB=build/faults/weak_clock_driver.odb \
+	  FAULT_DRIVER=$(SLEW_FAULT_DRIVER) FAULT_CELL=$(SLEW_FAULT_CELL) \
+	  $(OPENROAD) tests/faults/weaken_clock_driver.tcl > build/faults/weak_clock_driver.log 2>&1
+	@if SLEW_DB=build/faults/weak_clock_driver.odb SLEW_SPEF=$(SLEW_FLOW)/6_final_slow.spef \
+	  SLEW_CORNER=SS SLEW_SDC=constraints/func.sdc $(CLOCK_SLEW_CHECK) \
+	  > build/faults/check_clock_slew.log 2>&1; then \
+	  echo "check_clock_slew passed a $(SLEW_FAULT_CELL) clock driver"; exit 1; \
+	fi
+	@grep -q "^CLOCK SLEW FAIL SS func: [0-9]* clock pin(s) over" build/faults/check_clock_slew.log && \
+	  grep -Eq "^  [^ ]+ +[0-9.]+  $(SLEW_FAULT_DRIVER)[0-9]* " build/faults/check_clock_slew.log || \
+	  { echo "check_clock_slew failed the weak driver without naming it"; exit 1; }
+	@echo "check_clock_slew fails on a $(SLEW_FAULT_CELL) clock driver, as it must"
+	@grep "^CLOCK SLEW FAIL" build/faults/check_clock_slew.log

@@ -145,6 +145,28 @@ proc clock_sink_arrivals {clock} {
   return $arrivals
 }
 
+# ---- Clock slew --------------------------------------------------------------
+# The clock-path transition limit that the constraints as read have set
+proc clock_slew_limit {} {
+  if {![info exists ::clock_slew_limit]} {
+    error "the constraints set no clock-path transition limit"
+  }
+  return $::clock_slew_limit
+}
+
+# Worst slew of every pin and port on a clock path, as {pin slew}
+proc clock_path_slews {} {
+  set rows {}
+  set ports [lmap port [get_ports *] {sta::get_port_pin $port}]
+  foreach pin [concat [get_pins -hierarchical *] $ports] {
+    if {![sta::is_clock $pin]} {
+      continue
+    }
+    lappend rows [list $pin [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]]
+  }
+  return $rows
+}
+
 # ---- Timing by corner --------------------------------------------------------
 proc corner_slack {corner min_max} {
   set scene [sta::find_scene $corner]

@@ -647,6 +647,142 @@ for {set round 1} {$round <= 3} {incr round} {
 }
 
 unset_case_analysis [get_ports test_mode]
+
+# ---- Clock slew --------------------------------------------------------------
+# Every clock net with an input over the target gets a stronger driver. Where
+# the driver is a port, a gate at its largest size or the largest buffer, or
+# the input lies beyond the feed reach, the slow inputs are split off onto
+# buffers of their own, at the middle of a long feed or among a close group.
+# The target sits 15% under the SDC's limit for the slew that routing adds.
+# Both clock sets are propagated here, so the shift trees count too.
+set slew_target  [expr {0.85 * [clock_slew_limit]}]
+set driver_sizes {
+  BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL
+}
+set gate_sizes   {ICGx4_ASAP7_75t_SL ICGx5_ASAP7_75t_SL}
+set split_cell   BUFx12f_ASAP7_75t_SL
+set split_loads  6
+set split_span   [ord::microns_to_dbu 30.0]
+set feed_reach   [ord::microns_to_dbu 40.0]
+set split_index  0
+
+proc driver_location {net} {
+  set driver [$net getFirstOutput]
+  if {$driver ne "NULL"} {
+    return [iterm_location $driver]
+  }
+  set box [[lindex [[lindex [$net getBTerms] 0] getBPins] 0] getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Loads in groups of at most split_loads within split_span, by halving the
+# longer side of their box
+proc load_groups {entries} {
+  global split_loads split_span
+  set xs [lmap entry $entries {lindex $entry 1}]
+  set ys [lmap entry $entries {lindex $entry 2}]
+  set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $entries] <= $split_loads && $width + $height <= $split_span} {
+    return [list $entries]
+  }
+  set axis [expr {$width >= $height ? 1 : 2}]
+  set sorted [lsort -integer -index $axis $entries]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [load_groups [lrange $sorted 0 [expr {$half - 1}]]] \
+    [load_groups [lrange $sorted $half end]]]
+}
+
+proc split_loads {net entries} {
+  global split_cell feed_reach split_index core
+  lassign [driver_location $net] driver_x driver_y
+  set port_driven [expr {[$net getFirstOutput] eq "NULL"}]
+  set added 0
+  foreach group [load_groups $entries] {
+    set centre_x [expr {[tcl::mathop::+ {*}[lmap entry $group {lindex $entry 1}]] / [llength $group]}]
+    set centre_y [expr {[tcl::mathop::+ {*}[lmap entry $group {lindex $entry 2}]] / [llength $group]}]
+    set distance [expr {abs($centre_x - $driver_x) + abs($centre_y - $driver_y)}]
+    set share 1.0
+    if {$port_driven} {
+      set share 0.0
+    } elseif {$distance > $feed_reach} {
+      set share 0.5
+    }
+    set x [expr {round($driver_x + $share * ($centre_x - $driver_x))}]
+    set y [expr {round($driver_y + $share * ($centre_y - $driver_y))}]
+    set x [expr {min(max($x, [$core xMin]), [$core xMax])}]
+    set y [expr {min(max($y, [$core yMin]), [$core yMax])}]
+    insert_buffer -buffer_cell $split_cell \
+      -load_pins [get_pins [lmap entry $group {pin_name [lindex $entry 0]}]] \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -buffer_name clock_slew_buffer[incr split_index] -net_name clock_slew_net$split_index
+    incr added
+  }
+  return $added
+}
+
+for {set round 1} {$round <= 6} {incr round} {
+  set slow_inputs {}
+  set worst 0.0
+  foreach row [clock_path_slews] {
+    lassign $row pin slew
+    set worst [expr {max($worst, $slew)}]
+    if {$slew <= $slew_target || [get_property $pin direction] ne "input"} {
+      continue
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL"} {
+      continue
+    }
+    lassign [iterm_location $iterm] x y
+    dict lappend slow_inputs [[$iterm getNet] getName] [list $iterm $x $y]
+  }
+  puts [format "Clock slew, round %d: worst %.1f ps, %d net(s) over %.1f ps" \
+    $round $worst [dict size $slow_inputs] $slew_target]
+  if {[dict size $slow_inputs] == 0} {
+    break
+  }
+
+  set resized {}
+  set split 0
+  dict for {net_name entries} $slow_inputs {
+    set net [$block findNet $net_name]
+    lassign [driver_location $net] driver_x driver_y
+    set far 0
+    foreach entry $entries {
+      lassign $entry iterm x y
+      if {abs($x - $driver_x) + abs($y - $driver_y) > $feed_reach} {
+        set far 1
+      }
+    }
+    set driver [$net getFirstOutput]
+    set larger ""
+    if {$driver ne "NULL" && !$far} {
+      set master [[$driver getInst] getMaster]
+      foreach ladder [list $driver_sizes $gate_sizes] {
+        set step [lsearch -exact $ladder [$master getName]]
+        if {$step >= 0 && $step < [llength $ladder] - 1} {
+          set larger [lindex $ladder [expr {$step + 1}]]
+        }
+      }
+    }
+    if {$larger ne ""} {
+      lappend resized [list [$driver getInst] $larger]
+    } else {
+      incr split [split_loads $net $entries]
+    }
+  }
+
+  # Masters are swapped after every split, since the resizer's own
+  # parasitics stop on a cell swapped behind its back (EST-0104)
+  foreach entry $resized {
+    lassign $entry inst larger
+    $inst swapMaster [[ord::get_db] findMaster $larger]
+  }
+  puts "  [llength $resized] driver(s) upsized, $split buffer(s) added"
+  estimate_parasitics -placement
+}
+
 detailed_placement
 check_placement -verbose -report_file_name $reports/cts_tree_placement.rpt
 write_db $results/5_1_cts_tree.odb

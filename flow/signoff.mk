@@ -90,7 +90,8 @@ prove-test-phase-fault:
 # project's own checks; every one runs, and any failure fails the target. The
 # run records its figures in runs/signoff.csv, which is committed after it.
 OWN_CHECKS := check-floorplan-placed check-floorplan-fault check-scan check-scan-fault \
-              check-scan-shift check-clock check-clock-fault check-cells check-cells-fault \
+              check-scan-shift check-clock check-clock-fault check-clock-slew check-clock-slew-fault \
+              check-cells check-cells-fault \
               check-fourstate check-fourstate-fault check-ir-shift check-ir-shift-fault ir-maps
 
 .PHONY: signoff
