@@ -13,10 +13,8 @@ set_load 4.0 [all_outputs]
 # ---- Clock slew --------------------------------------------------------------
 # The kit's 60 ps bar at typical, scaled to the slow corner by the tree
 # buffer's own tables (specification, section 8). Set on every clock, so it
-# binds at the slow corner of each mode. The value is kept in a variable for
-# the tree builder and the slew check, since write_sdc drops the limit.
-set ::clock_slew_limit 80
-set_max_transition -clock_path $::clock_slew_limit [all_clocks]
+# binds at the slow corner of each mode.
+set_max_transition -clock_path 80 [all_clocks]
 
 # ---- On-chip variation -------------------------------------------------------
 set_timing_derate -early 0.95

@@ -322,9 +322,10 @@ insertion and 68.3 ps of skew at SS, against the caps of 350 ps and 80 ps,
 while one BUFx12f stage costs about 36 ps at SS at the same point. The tree is
 built to 68 ps (15% under the limit) with placement parasitics, by sizing
 drivers and splitting long or heavily loaded feeds, because routing adds slew.
-The check reads every clock pin on the final extraction at SS, TT and FF in
-each mode. TT reads the slow corner's SPEF, since the kit has one set of
-extraction rules.
+The timer applies no clock-path limit to a propagated clock, so the tree stage
+and the check measure the slew themselves. The check reads every clock pin on
+the final extraction at SS, TT and FF in each mode. TT reads the slow corner's
+SPEF, since the kit has one set of extraction rules.
 
 Repair margins are set by how far each estimate lies from the extraction of
 the routed layout. The margins and the differences that set them are given

@@ -146,12 +146,22 @@ proc clock_sink_arrivals {clock} {
 }
 
 # ---- Clock slew --------------------------------------------------------------
-# The clock-path transition limit that the constraints as read have set
+# The tightest clock-path transition limit of the constraints as read, taken
+# from the timer's own copy of them
 proc clock_slew_limit {} {
-  if {![info exists ::clock_slew_limit]} {
+  set channel [file tempfile copy .sdc]
+  close $channel
+  write_sdc -no_timestamp $copy
+  set channel [open $copy]
+  set text [read $channel]
+  close $channel
+  file delete $copy
+  set limits [lmap {line value} [regexp -all -inline -line \
+    {^set_max_transition\s+-clock_path\s+([0-9.eE+-]+)} $text] {set value}]
+  if {[llength $limits] == 0} {
     error "the constraints set no clock-path transition limit"
   }
-  return $::clock_slew_limit
+  return [tcl::mathfunc::min {*}$limits]
 }
 
 # Worst slew of every pin and port on a clock path, as {pin slew}

@@ -654,7 +654,10 @@ unset_case_analysis [get_ports test_mode]
 # the input lies beyond the feed reach, the slow inputs are split off onto
 # buffers of their own, at the middle of a long feed or among a close group.
 # The target sits 15% under the SDC's limit for the slew that routing adds.
-# Both clock sets are propagated here, so the shift trees count too.
+# Both clock sets are propagated here, so the shift trees count too. The
+# timer itself never applies a clock-path limit, since it skips ideal clock
+# pins and reads propagated ones as data, so repair_design cannot be left to
+# meet it.
 set slew_target  [expr {0.85 * [clock_slew_limit]}]
 set driver_sizes {
   BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL

@@ -37,6 +37,7 @@ it and that run's commit.
 | core_clk insertion delay, extracted | <= 350 ps | 317.6 ps at SS, 214.4 ps at FF | R7, 5a83daa |
 | core_clk skew, extracted | <= 80 ps | 68.3 ps at SS, 49.4 ps at FF | R7, 5a83daa |
 | Clock slew at TT | <= 60 ps | 27.5 ps worst | R7, 5a83daa |
+| Clock-path slew, every mode, SS, TT and FF, extracted | <= 80 ps | 97.5 ps at SS, 17 pins over (fails) | R7, 5a83daa |
 | Data slew at SS | <= 320 ps | 287.3 ps worst | R7, 5a83daa |
 | SLVT share of cells | <= 25% | 6.7% (3,508 cells) | R7, 5a83daa |
 | Hold buffer area | < 8% of cells | 3.00% | R7, 5a83daa |
@@ -67,14 +68,13 @@ estimate and carries the 10% derate.
   was met before detailed routing.
 - The shift workload's IR check charges the macros their full-use power,
   which is pessimistic.
-- Clock cell inputs inside the tree are slower than its sinks. On R7's
-  extraction at TT, `scripts/report_clock_slew.tcl` read at most 35.9 ps at
-  the 9,314 register and macro clock pins, but 60 of the 2,337 other clock
-  cell inputs over 50 ps, up to 91.5 ps: a group-clock leaf buffer fed from
-  125 um, the clock gates on the `u_above_ram` register root (up to 89.2 ps)
-  and SRAM clock buffers fed from 51 to 69 um (82.6 to 88.7 ps). Sign-off
-  does not judge these inputs, the SDC sets no clock-path transition limit,
-  and each of these cells restores the edge for its own sinks.
+- R7's tree fails the clock-path slew limit of 80 ps, which the SDC sets from
+  commit 4c66f41 on. `make check-clock-slew` on R7's extraction read 17 clock
+  pins over it at SS (up to 97.5 ps), 11 at TT and 11 at FF, in every mode:
+  clock gates on the `u_above_ram` register root, a group-clock leaf buffer
+  fed from 125 um and SRAM clock buffers fed from 51 to 69 um. The tree stage
+  now upsizes or splits their drivers (trial CS1), but no routed layout with
+  that tree has been checked yet.
 - The chain check exempts the second stages of the two reset synchronizers at
   the ready outputs, since their clocks are stopped in the scan modes.
 - The test_phase proof assumes that test_mode does not change at a scan_clk
@@ -121,6 +121,7 @@ planted faults of both checks. From a clean clone with an empty HOME it took
 | `make check-floorplan`, `check-cells` | Floorplan, pin and scan targets; SLVT and hold-buffer shares |
 | `make cts`, `route`, `eco`, `final`, `views` | Clock tree and repair, routing, timing ECO on the routed database, final layout and GDS, hand-off views |
 | `make check-clock`, `check-ir-shift`, `ir-maps` | core_clk insertion and skew at SS and FF; shift workload IR drop; IR maps of both workloads |
+| `make check-clock-slew` | Slew at every clock pin against the SDC's clock-path limit, at SS, TT and FF in each mode, on the final extraction |
 | `make signoff` | Every stage from a clean checkout to GDS, then the full sign-off run and the project's checks |
 
 Build outputs go to `build/`, which is never committed.
