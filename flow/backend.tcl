@@ -145,6 +145,38 @@ proc clock_sink_arrivals {clock} {
   return $arrivals
 }
 
+# ---- Clock slew --------------------------------------------------------------
+# The tightest clock-path transition limit of the constraints as read, taken
+# from the timer's own copy of them
+proc clock_slew_limit {} {
+  set channel [file tempfile copy .sdc]
+  close $channel
+  write_sdc -no_timestamp $copy
+  set channel [open $copy]
+  set text [read $channel]
+  close $channel
+  file delete $copy
+  set limits [lmap {line value} [regexp -all -inline -line \
+    {^set_max_transition\s+-clock_path\s+([0-9.eE+-]+)} $text] {set value}]
+  if {[llength $limits] == 0} {
+    error "the constraints set no clock-path transition limit"
+  }
+  return [tcl::mathfunc::min {*}$limits]
+}
+
+# Worst slew of every pin and port on a clock path, as {pin slew}
+proc clock_path_slews {} {
+  set rows {}
+  set ports [lmap port [get_ports *] {sta::get_port_pin $port}]
+  foreach pin [concat [get_pins -hierarchical *] $ports] {
+    if {![sta::is_clock $pin]} {
+      continue
+    }
+    lappend rows [list $pin [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]]
+  }
+  return $rows
+}
+
 # ---- Timing by corner --------------------------------------------------------
 proc corner_slack {corner min_max} {
   set scene [sta::find_scene $corner]
