@@ -132,18 +132,15 @@ CLOCK_SLEW_CHECK := $(OPENROAD) scripts/check_clock_slew.tcl
 
 check-clock-slew: $(if $(filter $(BUILD),$(SLEW_FLOW)),final)
 	@mkdir -p build/clock_slew
-	@status=0; \
-	for entry in $(SLEW_CORNERS); do \
-	  corner=$${entry%%:*}; spef=$(SLEW_FLOW)/6_final_$${entry#*:}.spef; \
-	  for mode in $(SLEW_MODES); do \
-	    log=build/clock_slew/$${corner}_$$mode.txt; \
-	    SLEW_DB=$(SLEW_FLOW)/6_final.odb SLEW_SPEF=$$spef SLEW_CORNER=$$corner \
-	      SLEW_SDC=constraints/$$mode.sdc $(CLOCK_SLEW_CHECK) > $$log 2>&1 || status=1; \
-	    grep -E "^CLOCK SLEW (PASS|FAIL)" $$log || \
-	      { echo "check_clock_slew gave no verdict at $$corner in $$mode, see $$log"; status=1; }; \
-	  done; \
-	done; \
-	exit $$status
+	@for entry in $(SLEW_CORNERS); do for mode in $(SLEW_MODES); do echo $$entry:$$mode; done; done | \
+	xargs -P 4 -I RUN sh -c '\
+	  corner=$${1%%:*}; rest=$${1#*:}; spef=$(SLEW_FLOW)/6_final_$${rest%%:*}.spef; mode=$${rest#*:}; \
+	  log=build/clock_slew/$${corner}_$$mode.txt; \
+	  SLEW_DB=$(SLEW_FLOW)/6_final.odb SLEW_SPEF=$$spef SLEW_CORNER=$$corner THREADS=2 \
+	    SLEW_SDC=constraints/$$mode.sdc $(CLOCK_SLEW_CHECK) > $$log 2>&1; status=$$?; \
+	  grep -E "^CLOCK SLEW (PASS|FAIL)" $$log || \
+	    { echo "check_clock_slew gave no verdict at $$corner in $$mode, see $$log"; exit 1; }; \
+	  exit $$status' sh RUN
 
 # The check must fail on the final layout with the second trunk buffer
 # swapped for the kit's weakest buffer, and name that driver
