@@ -328,6 +328,16 @@ hold miss left on the routed layout is met first by swapping LVT and SLVT
 cells on the path to RVT, which moves no wire. Cells on a setup path with less
 than 30 ps of slack at SS are not swapped.
 
+A miss that the swaps leave is met by hold buffers, inserted in the
+implementation SDC. Only the new cells are placed, into free sites, while
+every other cell stays locked. The nets whose pins changed lose their wires,
+and so do the nets of old wires at the pins: a via onto a neighbour's pin
+within 0.1 um of a new cell, or an M2 wire over a pin of a new cell. These
+nets are routed in a session of their own, in which every other wired net is
+held as a special net with its shapes, so the router keeps those wires as they
+are and checks the new ones against them. A marker left after nine router
+passes has its nets opened, held or not, for another round.
+
 Every back-end session reads the kit's sequential views without the clock
 gates' enable condition, as sign-off does. As shipped, a gate whose SE is held
 at 1 passes no rising edge in the timer, so in shift the registers behind a

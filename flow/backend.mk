@@ -12,7 +12,7 @@ BACKEND_TCL  := $(FLOW_TCL) flow/backend.tcl
 MODE_SDC_FILES := $(foreach mode,func mbist shift capture,constraints/$(mode).sdc)
 CTS_INPUTS   := $(BUILD)/4_place.odb $(SDC_FILES) flow/cts.tcl flow/cts_repair.tcl $(BACKEND_TCL)
 ROUTE_INPUTS := $(BUILD)/5_1_cts.odb $(SDC_FILES) $(MODE_SDC_FILES) flow/route.tcl $(BACKEND_TCL)
-ECO_INPUTS   := $(BUILD)/5_2_route.odb $(SDC_FILES) $(MODE_SDC_FILES) flow/eco.tcl flow/extract.tcl $(BACKEND_TCL)
+ECO_INPUTS   := $(BUILD)/5_2_route.odb $(SDC_FILES) $(MODE_SDC_FILES) flow/eco.tcl flow/eco_route.tcl flow/extract.tcl $(BACKEND_TCL)
 FINAL_INPUTS := $(BUILD)/5_3_eco.odb $(SDC_FILES) flow/final.tcl flow/final_report.tcl flow/picture.tcl $(BACKEND_TCL)
 VIEW_INPUTS  := $(BUILD)/6_final.odb $(wildcard constraints/*) flow/views.tcl $(BACKEND_TCL)
 

@@ -177,7 +177,7 @@ if {$step eq "swap"} {
 }
 
 # ============================================================================
-# One mode repaired and routed
+# One mode repaired and its nets opened
 # ============================================================================
 if {$step eq "repair"} {
   set mode   $::env(ECO_MODE)
@@ -260,10 +260,11 @@ if {$step eq "repair"} {
   puts "Cells new, moved or resized: [llength $changed_boxes]"
   puts "Nets with changed pins or cells: [dict size $changed_nets]"
 
-  # A new cell changes the pin access of the cells beside it, and the router
-  # stops on an old wire that reaches a pin at an access point that no longer
-  # exists (DRT-1231). The nets of every cell that touches a changed one, in
-  # its row or the rows above and below, are routed again too.
+  # A new cell can land within spacing of the via by which an old wire
+  # reaches the pin of the cell beside it, and an old wire on M2 can cover a
+  # pin of the new cell. The ECO route holds old wires as fixed shapes and
+  # checks no fixed shape against another, so the nets of those wires are
+  # opened too.
   proc nets_near {boxes halo} {
     set block [ord::get_db_block]
     set found {}
@@ -288,118 +289,112 @@ if {$step eq "repair"} {
     }
     return $found
   }
-  proc destroy_wires {nets} {
-    set count 0
-    dict for {name net} $nets {
-      set wire [$net getWire]
-      if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-        incr count
+
+  proc overlaps {shape boxes margin} {
+    foreach area $boxes {
+      lassign $area x0 y0 x1 y1
+      if {[$shape xMin] <= $x1 + $margin && [$shape xMax] >= $x0 - $margin
+          && [$shape yMin] <= $y1 + $margin && [$shape yMax] >= $y0 - $margin} {
+        return 1
       }
     }
-    return $count
+    return 0
   }
 
-  set neighbour_nets [nets_near $changed_boxes [ord::microns_to_dbu 0.2]]
-  set route_nets [dict merge $neighbour_nets $changed_nets]
-  puts "Nets routed again, with the cells beside them: [dict size $route_nets]"
-  destroy_wires $route_nets
-  global_route -end_incremental -congestion_report_file $reports/eco_${corner}_congestion.rpt
-
-  # ---- Detailed route --------------------------------------------------------
-  # The router's own passes clear the markers of its first pass, so a round
-  # is a whole detailed_route. Stopping each round after the first pass left
-  # about a thousand markers for 74 buffers (R4), and each further round
-  # walked the whole die again. Markers left after a round have their nets
-  # routed again once more, and any left after that stop the stage.
-  set route_rounds [setting ECO_ROUTE_ROUNDS 2]
-
-  proc drc_markers {report} {
-    if {![file exists $report]} {
-      return {}
+  proc blocks_pins {net cell_boxes pin_boxes margin} {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+      return 0
     }
-    set markers {}
-    set channel [open $report]
-    set type ""
-    set sources {}
-    foreach line [split [read $channel] \n] {
-      if {[regexp {^\s*violation type:\s*(.*)$} $line -> type]} {
-        set sources {}
-      } elseif {[regexp {^\s*srcs:\s*(.*)$} $line -> sources]} {
-      } elseif {[regexp {bbox = \(\s*([-0-9.]+),\s*([-0-9.]+)\s*\) - \(\s*([-0-9.]+),\s*([-0-9.]+)\s*\)} $line -> x0 y0 x1 y1]} {
-        lappend markers [list $type $sources \
-          [ord::microns_to_dbu $x0] [ord::microns_to_dbu $y0] [ord::microns_to_dbu $x1] [ord::microns_to_dbu $y1]]
-      }
-    }
-    close $channel
-    return $markers
-  }
-
-  set block [ord::get_db_block]
-  for {set round 1} {1} {incr round} {
-    set round_start [clock seconds]
-    set drc_report $reports/eco_${corner}_drc_$round.rpt
-    file delete -force $drc_report
-    set command [list detailed_route -output_drc $drc_report -verbose 1]
-    set route_output ""
-    set failed [catch {tee -variable route_output $command} message]
-    set markers [drc_markers $drc_report]
-    set seconds [expr {[clock seconds] - $round_start}]
-    if {$failed} {
-      puts "ECO route round $round stopped after $seconds s: $message"
-    } else {
-      puts "ECO route round $round: [llength $markers] markers after $seconds s"
-    }
-    if {!$failed && [llength $markers] == 0} {
-      break
-    }
-    if {$round >= $route_rounds && $failed} {
-      error "ECO route stopped in round $round of $route_rounds: $message"
-    }
-    if {$round >= $route_rounds} {
-      error "ECO route left [llength $markers] markers after $round rounds, see $drc_report"
-    }
-
-    # Nets of the markers and of the pins the router could not reach
-    set marker_nets {}
-    set boxes {}
-    foreach marker $markers {
-      lassign $marker type sources x0 y0 x1 y1
-      lappend boxes [list $x0 $y0 $x1 $y1]
-      foreach source $sources {
-        if {[regexp {^net:(.+)$} $source -> name]} {
-          set net [$block findNet $name]
-          if {$net ne "NULL" && ![$net isSpecial]} {
-            dict set marker_nets $name $net
+    set paths [odb::new_dbWirePathItr]
+    set path  [odb::new_dbWirePath]
+    set item  [odb::new_dbWirePathShape]
+    set found 0
+    $paths begin $wire
+    while {!$found && [$paths getNextPath $path]} {
+      while {!$found && [$paths getNextShape $item]} {
+        set shape [odb::dbWirePathShape_shape_get $item]
+        if {[$shape isVia]} {
+          set via [$shape getTechVia]
+          if {$via eq "NULL"} {
+            set via [$shape getVia]
           }
+          set found [expr {[[$via getBottomLayer] getName] eq "M1" && [overlaps $shape $cell_boxes $margin]}]
+        } else {
+          set found [expr {[[$shape getTechLayer] getName] eq "M2" && [overlaps $shape $pin_boxes 0]}]
         }
       }
     }
-    foreach {-> pin} [regexp -all -inline {Pin (\S+) does not have access point} $route_output] {
-      set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
-      if {$inst ne "NULL"} {
-        set box [$inst getBBox]
-        lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    odb::delete_dbWirePathItr $paths
+    odb::delete_dbWirePath $path
+    odb::delete_dbWirePathShape $item
+    return $found
+  }
+
+  set pin_boxes {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
+        && [lindex [dict get $before $name] 1] eq [$inst getLocation]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} {
+        set box [$iterm getBBox]
+        lappend pin_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
       }
     }
-    if {[llength $boxes] == 0} {
-      error "ECO route stopped with no marker or pin to route again: $message"
+  }
+  # Wires that cross a changed cell are found from their nets' terminals,
+  # kept in a 5 um grid
+  set grid [ord::microns_to_dbu 5]
+  set reach [ord::microns_to_dbu 1]
+  set cells {}
+  foreach area $changed_boxes {
+    lassign $area x0 y0 x1 y1
+    for {set i [expr {$x0 / $grid}]} {$i <= $x1 / $grid} {incr i} {
+      for {set j [expr {$y0 / $grid}]} {$j <= $y1 / $grid} {incr j} {
+        dict set cells $i,$j 1
+      }
     }
-    set route_nets [dict merge $marker_nets [nets_near $boxes [ord::microns_to_dbu 0.5]]]
-    puts "ECO route round [expr {$round + 1}] opens [destroy_wires $route_nets] nets"
   }
-  if {![design_is_routed]} {
-    error "unrouted nets remain after the ECO route"
+  set candidates [nets_near $changed_boxes [ord::microns_to_dbu 0.2]]
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL" || [dict exists $candidates [$net getName]]} {
+      continue
+    }
+    set box [$net getTermBBox]
+    set near 0
+    for {set i [expr {([$box xMin] - $reach) / $grid}]} {!$near && $i <= ([$box xMax] + $reach) / $grid} {incr i} {
+      for {set j [expr {([$box yMin] - $reach) / $grid}]} {!$near && $j <= ([$box yMax] + $reach) / $grid} {incr j} {
+        set near [dict exists $cells $i,$j]
+      }
+    }
+    if {$near} {
+      dict set candidates [$net getName] $net
+    }
   }
+  set pin_nets {}
+  dict for {name net} $candidates {
+    if {![dict exists $changed_nets $name] && [blocks_pins $net $changed_boxes $pin_boxes [ord::microns_to_dbu 0.1]]} {
+      dict set pin_nets $name $net
+    }
+  }
+  puts "Nets of old wires at the pins of changed cells: [dict size $pin_nets]"
 
-  # ---- Fill ------------------------------------------------------------------
-  filler_placement $fill_cells
-  check_placement -verbose -report_file_name $reports/eco_${corner}_placement.rpt
-  global_connect
-  check_supply_pins eco_$corner
+  # ---- Wires opened ----------------------------------------------------------
+  set route_nets [dict merge $changed_nets $pin_nets]
+  set channel [open [file rootname $output]_nets.txt w]
+  dict for {name net} $route_nets {
+    puts $channel $name
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  close $channel
+  puts "Nets opened for the ECO route: [dict size $route_nets]"
+  global_route -end_incremental -congestion_report_file $reports/eco_${corner}_congestion.rpt
   write_db $output
-
-  report_cell_usage eco_${corner}_$mode
   puts "Stage time [expr {[clock seconds] - $stage_start}] s"
   exit
 }
@@ -450,6 +445,29 @@ proc run_extract {database name} {
   if {[catch {exec $openroad -no_init -exit [file dirname $script]/extract.tcl > $logs/$name.log 2>@1}]} {
     error "$name failed, see $logs/$name.log"
   }
+  puts "$name [expr {[clock seconds] - $start}] s"
+}
+
+# The nets that the repair opened are routed in a session of its own, with
+# every other wire held
+proc run_route {database output tag} {
+  global logs openroad script
+
+  set name 5_3_eco_${tag}_route
+  set start [clock seconds]
+  set ::env(ECO_ROUTE_DB) $database
+  set ::env(ECO_ROUTE_NETS) [file rootname $database]_nets.txt
+  set ::env(ECO_ROUTE_OUTPUT) $output
+  set ::env(ECO_ROUTE_TAG) $tag
+  set failed [catch {exec $openroad -no_init -exit [file dirname $script]/eco_route.tcl > $logs/$name.log 2>@1}]
+  foreach key {ECO_ROUTE_DB ECO_ROUTE_NETS ECO_ROUTE_OUTPUT ECO_ROUTE_TAG} {
+    unset ::env($key)
+  }
+  if {$failed} {
+    puts [exec tail -n 30 $logs/$name.log]
+    error "$name failed, see $logs/$name.log"
+  }
+  puts [exec grep -E {^(ECO route|Nets held|Held wires)} $logs/$name.log]
   puts "$name [expr {[clock seconds] - $start}] s"
 }
 
@@ -545,8 +563,12 @@ while {1} {
     $worst_mode $worst $corner $repair_sdc]
   # A repair whose route fails is given up, and the database before it goes
   # on, so that sign-off judges and lists what is left
-  if {[catch {run_session 5_3_eco_${corner}_${repair_sdc}_repair [list ECO_STEP repair \
-        ECO_MODE $repair_sdc ECO_DB $database ECO_OUTPUT $repair_db]} message]} {
+  set open_db $results/5_3_eco_${corner}_${repair_sdc}_open.odb
+  if {[catch {
+        run_session 5_3_eco_${corner}_${repair_sdc}_repair [list ECO_STEP repair \
+          ECO_MODE $repair_sdc ECO_DB $database ECO_OUTPUT $open_db]
+        run_route $open_db $repair_db ${corner}_$repair_sdc
+      } message]} {
     lappend notes "repair in the $repair_sdc SDC given up: $message; the database before it goes on"
     break
   }
