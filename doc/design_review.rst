@@ -130,7 +130,76 @@ or flow step that covers it. Runs are named by their ``+test`` argument.
      - Divider held while test_mode is 0, and test_phase marks shift_clk0
      - ``shift_toggle``
 
-2 Decisions
+2 Closure findings
+==================
+
+After the first signed-off build (run R7), the block was read again as it
+would be received by chip integration. Each finding is given in the
+following table with its failing case, severity, fix and the check or run
+that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - The floorplan stage sized the core from the netlist at every run, so a
+       later synthesis change would have moved the frozen outline
+     - Medium
+     - Core and die written into the floorplan settings as numbers, the
+       utilization reported inside them
+     - ``make check-floorplan``, the ``die_area_um2`` goal of sign-off
+   * - C2
+     - On R7 at SS, 17 clock pins inside the tree read over 80 ps (up to
+       97.5 ps), where nothing in the SDC bound them
+     - Medium
+     - A clock-path limit of 80 ps in every SDC, and a tree stage that sizes
+       or splits every driver over 68 ps
+     - ``make check-clock-slew`` at SS, TT and FF in every mode; trial CS1
+   * - C3
+     - A late hold repair on the routed database never finished its route
+       (R4, E1): each round walked the whole die and stopped on DRT-1231
+     - High
+     - The repaired nets are routed in a session of their own, with every
+       other wired net held as a special net
+     - Forced trial E2
+   * - C4
+     - The Liberty model kept only the longest path to each output and left
+       out the 5% derates, so it hid up to 235.5 ps of hold at SS and
+       147.2 ps at FF
+     - High
+     - An early and a late model for each corner, each arc moved onto the
+       block's own slack with the derates
+     - ``make compare-views``; run M1
+   * - C5
+     - Mutants 13, 16 and 99 survived the testbench
+     - Medium
+     - The ``mbist`` run also starts a BIST against a beat in the source
+       buffer, which catches 99. Mutants 13 and 16 are listed with their
+       reasons in the block specification (section 9.1)
+     - Sign-off ``mutants``
+   * - C6
+     - A BIST start races source traffic. A beat taken at the second to
+       fourth core_clk edge after the START write is lost, and the BIST
+       starts anyway
+     - Medium
+     - Open, listed as ``bist_start_race``
+     - A probe of the ``mbist`` run, not in the testbench
+   * - C7
+     - No run record showed a path, and the release runs had ``lock`` and
+       ``record`` not applicable
+     - Low
+     - The ten worst paths of each mode are reported on the final extraction,
+       the release clone sits beside the locked limits, and recording is a
+       target of its own
+     - ``make worst-paths``, ``make record``
+
+3 Decisions
 ===========
 
 The architecture plan reloaded the active bank from the shadow bank when the
