@@ -132,18 +132,27 @@ proc hold_nets {opened} {
     $net clearGuides
     dict set held [$net getName] [list $net [$net getWire] [[$net getWire] count] $guides]
     hold_net $net
+
+    # The router's write-back destroys the wire of every net, special ones
+    # too, so each held wire is detached from its net until the route ends
+    [$net getWire] detach
   }
   return $held
 }
 
 proc release_nets {held} {
   set changed 0
+  set written 0
   dict for {name entry} $held {
     lassign $entry net wire count guides
+    if {[$net getWire] ne "NULL"} {
+      incr written
+    }
     foreach swire [$net getSWires] {
       odb::dbSWire_destroy $swire
     }
     $net clearSpecial
+    $wire attach $net
     foreach entry $guides {
       lassign $entry layer via_layer x0 y0 x1 y1 congested jumper connected
       set guide [odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $x0 $y0 $x1 $y1] $congested]
@@ -153,6 +162,9 @@ proc release_nets {held} {
     if {[$net getWire] ne $wire || [$wire count] != $count} {
       incr changed
     }
+  }
+  if {$written > 0} {
+    puts "Wires written by the router on held nets, dropped: $written"
   }
   if {$changed > 0} {
     error "$changed held wires changed in the ECO route"
