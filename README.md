@@ -60,11 +60,11 @@ estimate and carries the 10% derate.
 
 ## Known weaknesses
 
-- The ECO stage's buffer repair has not yet finished a route on this block
-  (row `eco_route` of `signoff/pending`). In the forced trial E1 one round
-  took 82 minutes at 6 threads and stopped on DRT-1231 at untouched pins, and
-  the second was stopped unconverged. R6 and R7 needed no repair, since hold
-  was met before detailed routing.
+- The ECO stage's buffer repair has routed only in the forced trial E2 on R7's
+  layout, where 51 hold buffers routed to 0 markers in 15 minutes with every
+  other wire held, and the layout passed sign-off. Its route session ran by
+  hand there, so no `make eco` has yet run the fixed route end to end. R6 and
+  R7 needed no repair, since hold was met before detailed routing.
 - The shift workload's IR check charges the macros their full-use power,
   which is pessimistic.
 - Clock cell inputs inside the tree are slower than its sinks. On R7's
