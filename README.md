@@ -124,7 +124,7 @@ unconstrained endpoint, a constraint that matches nothing, an illegal macro or
 an unconnected supply) and the chain stitching, `signoff run --early` on the
 placed database, `scripts/check_floorplan.tcl`, the scan chain check, and the
 planted faults of both checks. From a clean clone with an empty HOME it took
-17.8 minutes on four threads (commit 30e8776).
+18.5 minutes on four threads (commit 779281c).
 
 | Target | Does |
 |---|---|
@@ -135,7 +135,9 @@ planted faults of both checks. From a clean clone with an empty HOME it took
 | `make cts`, `route`, `eco`, `final`, `views` | Clock tree and repair, routing, timing ECO on the routed database, final layout and GDS, hand-off views |
 | `make check-clock`, `check-ir-shift`, `ir-maps` | core_clk insertion and skew at SS and FF; shift workload IR drop; IR maps of both workloads |
 | `make check-clock-slew` | Slew at every clock pin against the SDC's clock-path limit, at SS, TT and FF in each mode, on the final extraction |
-| `make signoff` | Every stage from a clean checkout to GDS, then the full sign-off run and the project's checks |
+| `make worst-paths` | The ten worst setup paths at SS and hold paths at FF of each mode on the final extraction, with what bounds each |
+| `make signoff` | Every stage from a clean checkout to GDS, then the full sign-off run, which compares its figures with `runs/signoff.csv`, and the project's checks |
+| `make record` | `make signoff` with the sign-off figures written to `runs/signoff.csv`, after a change that moves them; the file is then committed |
 | `make handoff RUN=Rn` | After `make signoff`, the hand-off set with its manifest in `build/handoff`, and the timing models checked against the block (`make compare-views`) |
 
 Build outputs go to `build/`, which is never committed.
