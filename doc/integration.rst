@@ -16,9 +16,14 @@ origin is its lower-left corner. Signals use M1 to M7, and M8 and M9 carry
 only VDD and VSS. The abstract obstructs M1 to M9 over the whole block, so no
 top-level wire may cross it.
 
-Every figure below names the run that produced it. All of them come from R7
-(commit 5a83daa, one uninterrupted ``make signoff``, SIGNOFF PASS) and will be
-replaced by the figures of the next release run. The behaviour at the ports
+Release 1.0 of the block is commit 779281c, signed off on run R8 (one
+uninterrupted ``make record`` in a clean clone beside the locked limits,
+SIGNOFF PASS). Every figure below names the run that produced it. Most come
+from R7 (commit 5a83daa, the previous signed-off build), and they have not yet
+been measured again on R8. R8's tree carries the slew pass, so its insertion
+and skew are 316.4 ps and 72.5 ps at SS and 213.3 ps and 51.7 ps at FF, and
+its worst setup and hold are +16.3 ps at SS and +6.2 ps at FF (Cleome-MVR
+README, Targets and results). The behaviour at the ports
 and registers is specified in the Cleome-MVR interface specification, and the
 plan in the Cleome-MVR block specification. This note restates only what the
 chip team needs to place and close the block.

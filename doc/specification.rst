@@ -22,6 +22,9 @@ macros. Everything visible at its ports and registers is specified in the
 Cleome-MVR interface specification. The unit boundaries are given in the
 Cleome-MVR unit boundaries document.
 
+Release 1.0 of the block is commit 779281c, signed off on run R8 of the
+Cleome-MVR run table.
+
 2 Sizing
 ========
 
