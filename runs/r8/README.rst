@@ -30,6 +30,9 @@ clock_slew/              ``scripts/check_clock_slew.tcl``, one file per corner
 worst_paths/             ``scripts/report_worst_paths.tcl``, one file per mode
                          and corner
 handoff/                 ``make handoff RUN=R8``: the manifest, the IR map
-                         summary, the chain definition's summary and the BIST
-                         pass lines of the final netlist
+                         summary and both model comparisons as written; the
+                         chain definition's header with one line per chain
+                         (``scan_summary.txt``, taken from it by awk) and the
+                         last BENCH line of each mbist run on the final netlist
+                         (``mbist_pass_lines.txt``, taken by grep)
 =======================  =======================================================

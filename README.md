@@ -9,57 +9,71 @@ predictor with one SAD engine per predictor, adds lambda times the MVD bits and
 returns the cheapest vector. It is implemented as one flat level,
 `cleome_mvr`, in ASAP7 at 1.0 GHz with 13 SRAM macros.
 
-![Routed layout, run R7](runs/final.png)
+![Routed layout, run R8](runs/final.png)
 
-The block is signed off (run R7). One uninterrupted `make signoff
-THREADS=8` in a clean clone at 5a83daa took the frozen RTL through synthesis,
-scan, the bump grid, placement, chain stitching, the clock tree, routing with
-0 router markers, the ECO stage (no repair was needed), the final stage, GDS
-and the hand-off views, then ran the whole `signoff run
-signoff/cleome_mvr.toml` and the project's own checks, in 158.5 minutes. The
-sign-off run ended in SIGNOFF PASS with 27 checks passed and the rest not
-applicable, and every own check passed with each planted fault failing as it
-must. The commits after 5a83daa change the make signoff recipe and the flow
-in nothing: they add the test_phase proof to CI and change documents and
-records. The project's open items are listed in `signoff/pending`.
+## Release 1.0
+
+Release 1.0 of the block is commit 779281c, signed off on run R8. One
+uninterrupted `make record THREADS=8` in a fresh clone of 779281c, placed
+beside the locked limits as CI has them, took the frozen RTL through
+synthesis, scan, the bump grid, placement, chain stitching, the clock tree
+with its slew pass, routing with 0 router markers, the ECO stage (no repair
+was needed), the final stage, GDS and the early and late timing views. It then
+ran the whole `signoff run signoff/cleome_mvr.toml` and the project's own
+checks, in 195.8 minutes with `make rc 0`. The sign-off run ended in
+SIGNOFF PASS with 28 checks passed, the lock check among them, and wrote its
+figures to `runs/signoff.csv` (record not applicable in a recording run).
+Every own check passed, and each planted fault failed as it must. A second
+sign-off run on the same build with `--release`, comparing its figures with
+that record, was started after it. Its verdict and every line of it are in
+`runs/r8/release.txt`.
+
+The commits after 779281c change documents and records, and one flow file.
+Commit 1e8463a detaches the held wires during the ECO route
+(`flow/eco_route.tcl`), which the forced trial E2 needed. That path runs only
+when the ECO stage finds a miss, and R8's found none, but main's flow is
+therefore not exactly the released one until the next release run. The open
+items are listed below and in `signoff/pending`.
 
 ## Targets and results
 
-Each figure names the run of the Cleome-MVR run table (in `runs/`) that made
-it and that run's commit.
+Every figure comes from run R8 at 779281c unless the table names another
+run. The worst paths of each mode are in `runs/r8/worst_paths/`.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Setup, every mode, SS and FF, extracted | slack >= 0 | +15.1 ps worst over func, mbist, shift and capture | R7, 5a83daa |
-| Hold, every mode, SS and FF, extracted | slack >= 0 | +5.3 ps at FF (band_buffer[1].entry[2] to u_band_ram_c1) | R7, 5a83daa |
-| Router markers after detailed route | 0 | 0 after six passes, 330 mm of wire | R7, 5a83daa |
-| Global route overflow | 0 | 0 on every layer | R7, 5a83daa |
-| core_clk insertion delay, extracted | <= 350 ps | 317.6 ps at SS, 214.4 ps at FF | R7, 5a83daa |
-| core_clk skew, extracted | <= 80 ps | 68.3 ps at SS, 49.4 ps at FF | R7, 5a83daa |
-| Clock slew at TT | <= 60 ps | 27.5 ps worst | R7, 5a83daa |
-| Clock-path slew, every mode, SS, TT and FF, extracted | <= 80 ps | 97.5 ps at SS, 17 pins over (fails) | R7, 5a83daa |
-| Data slew at SS | <= 320 ps | 287.3 ps worst | R7, 5a83daa |
-| SLVT share of cells | <= 25% | 6.7% (3,508 cells) | R7, 5a83daa |
-| Hold buffer area | < 8% of cells | 3.00% | R7, 5a83daa |
-| Static IR drop, function workload | <= 2.4% at its power | VDD 1.25%, VSS 1.94% at 113.37 mW | R7, 5a83daa |
-| Static IR drop, shift workload | <= 3% at 1.25 x power | VDD 0.29%, VSS 0.63% | R7, 5a83daa |
-| Scan chains | 16, lengths within 2% | 16 chains of 580 and 581 flops | SC2, 3c23461 |
-| Scan flops per shift clock | <= 26% | 25.02% at most | SC2, 3c23461 |
-| Result latency | <= 12 cycles | 11 | bench workload, dcfc3c6 |
-| Cycles per region and field x P | <= 2048 | 256 x 8 = 2048 | bench workload, dcfc3c6 |
-| Utilization at sizing | 53% | 52.9% | P1, a0b286f |
-| Outline | 1.3:1, long east-west | 175.50 x 135.00 um core, 179.82 x 139.32 um die | P1, a0b286f |
-| Cells | about 50,000, at most 100,000 | 45,257 at synthesis, 52,706 routed | R7, 5a83daa |
+| Setup, every mode, SS and FF, extracted | slack >= 0 | +16.3 ps in func at SS (`band_valid` input budget into `band_ready_unit[0]`; engine 1 adder carry chains +17 to +22 ps) | R8, 779281c |
+| Hold, every mode, SS and FF, extracted | slack >= 0 | +6.2 ps in shift and capture at FF (`test_se` input into the shift clock divider), +7.7 ps in func (a window bank write into its SRAM) | R8, 779281c |
+| Router markers after detailed route | 0 | 0 after six passes, 329.6 mm of wire, 499,175 vias | R8, 779281c |
+| Global route overflow | 0 | 0 on every layer | R8, 779281c |
+| core_clk insertion delay, extracted | <= 350 ps | 316.4 ps at SS, 213.3 ps at FF | R8, 779281c |
+| core_clk skew, extracted | <= 80 ps | 72.5 ps at SS, 51.7 ps at FF | R8, 779281c |
+| Clock slew at register and macro pins, TT | <= 60 ps | 28.8 ps worst | R8, 779281c |
+| Clock-path slew, every pin and mode, extracted | <= 80 ps | 76.3 ps at SS, 71.5 ps at TT, 69.9 ps at FF | R8, 779281c |
+| Data slew at SS | <= 320 ps | 256.3 ps worst | R8, 779281c |
+| SLVT share of cells | <= 25% | 6.7% (3,486 cells) | R8, 779281c |
+| Hold buffer area | < 8% of cells | 2.81% (3,248 buffers) | R8, 779281c |
+| Static IR drop, function workload | <= 2.4% at its power | VDD 1.25%, VSS 1.94% at 113.43 mW | R8, 779281c |
+| Static IR drop, shift workload | <= 3% at 1.25 x power | VDD 0.30%, VSS 0.63% at 51.19 mW | R8, 779281c |
+| Scan chains | 16, lengths within 2% | 16 chains of 580 and 581 flops (0.17%) | R8, 779281c |
+| Scan flops per shift clock | <= 26% | 25.02% at most | R8, 779281c |
+| Result latency | <= 12 cycles | 11 | R8, 779281c (bench) |
+| Cycles per region and field x P | <= 2048 | 256 x 8 = 2048 | R8, 779281c (bench) |
+| Utilization at sizing | 53% | 52.8% of the core (scan netlist and macros, floorplan stage) | R8, 779281c |
+| Utilization after placement | | 54.2% (cells, taps and macros over the core) | R8, 779281c |
+| Outline | 25,052 to 25,053 um2, 1.3:1 | 179.82 x 139.32 um die (25,052.5 um2), 175.50 x 135.00 um core | R8, 779281c |
+| Timing models against the block | hides nothing by more than 1 ps | at most 0.01 ps hidden with the port driver at SS and FF; with ideal input edges the models are pessimistic, by up to 16.1 ps of setup and 7.1 ps of hold at SS (`make handoff RUN=R8`) | R8, 779281c |
+| Cells | about 50,000, at most 100,000 | 45,257 at synthesis, 52,491 routed | R8, 779281c |
 
 The IR maps of both workloads are in `runs/ir/`, drawn by `scripts/ir_map.py`
 from the voltage files of sign-off's IR check (function) and of
-`scripts/ir_shift.tcl` (shift), both on the R7 layout.
+`scripts/ir_shift.tcl` (shift), both on the R8 layout.
 
 The block is one flat level, so its flat timing is its own timing. The SRAM
 views are typical-only, so every figure that involves a macro rests on an
 estimate and carries the 10% derate.
 
-## Known weaknesses
+## Open items and known weaknesses
 
 - The ECO stage's buffer repair has routed only in the forced trial E2 on R7's
   layout, where 51 hold buffers routed to 0 markers in 15 minutes with every
@@ -77,13 +91,11 @@ estimate and carries the 10% derate.
   checks.
 - The shift workload's IR check charges the macros their full-use power,
   which is pessimistic.
-- R7's tree fails the clock-path slew limit of 80 ps, which the SDC sets from
-  commit 4c66f41 on. `make check-clock-slew` on R7's extraction read 17 clock
-  pins over it at SS (up to 97.5 ps), 11 at TT and 11 at FF, in every mode:
-  clock gates on the `u_above_ram` register root, a group-clock leaf buffer
-  fed from 125 um and SRAM clock buffers fed from 51 to 69 um. The tree stage
-  now upsizes or splits their drivers (trial CS1), but no routed layout with
-  that tree has been checked yet.
+- The clock-path slew limit leaves little margin. On R8's extraction the
+  worst clock pin reads 76.3 ps at SS against 80 ps, and skew at SS 72.5 ps
+  against 80 ps (68.3 ps on R7), since the slew pass adds buffers to the tree.
+  The timer applies no clock-path limit to a propagated clock, so the limit
+  is held by the tree stage and `make check-clock-slew`, not by repair.
 - The chain check exempts the second stages of the two reset synchronizers at
   the ready outputs, since their clocks are stopped in the scan modes.
 - The test_phase proof assumes that test_mode does not change at a scan_clk
