@@ -25,8 +25,11 @@ SIGNOFF PASS with 28 checks passed, the lock check among them, and wrote its
 figures to `runs/signoff.csv` (record not applicable in a recording run).
 Every own check passed, and each planted fault failed as it must. A second
 sign-off run on the same build with `--release`, comparing its figures with
-that record, was started after it. Its verdict and every line of it are in
-`runs/r8/release.txt`.
+that record, then ended in SIGNOFF PASS with 29 passed, `lock` 2 of 2 and
+`record` 20 of 20 among them. Its only lines that are not PASS are N/A:
+frozen (nothing is frozen), antenna (the kit has no antenna rules), rebuilt
+(no view is listed), levels (no hardened block inside) and faults (none
+listed). Every line is in `runs/r8/release.txt`.
 
 The commits after 779281c change documents and records, and one flow file.
 Commit 1e8463a detaches the held wires during the ECO route
