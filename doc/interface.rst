@@ -389,13 +389,15 @@ core's answer to it has been seen and its refusal, if any, has dropped.
 6 Memory BIST
 =============
 
-Writing 1 to BIST_CONTROL START while STATUS IDLE is 1 requests the BIST. The
-core starts it if it is still idle when the request arrives, and otherwise
-refuses it and sets BIST_REFUSED. The core decides at the third core_clk edge
-after the apb_clk edge at which ``apb_pready`` rises for the START write, from
-its state after the first of those edges. A source beat taken at that first
-edge is still in the input buffer then, so the BIST is refused. During the
-BIST every data-port ready is low and no result or fetch is sent. The BIST runs
+Writing 1 to BIST_CONTROL START while STATUS IDLE is 1 requests the BIST.
+Counting core_clk edges from the apb_clk edge at which ``apb_pready`` rises for
+the START write, every data-port ready is low after the third edge, so no beat
+is taken after it. The core decides at the fifth edge, from its state after the
+third. It starts the BIST if it was idle then, and otherwise refuses it, sets
+BIST_REFUSED and raises its readies again after the fifth edge. A beat taken at
+the third edge or earlier is still in an input buffer when the core looks, so
+the BIST is refused and the beat is kept. During the BIST every data-port ready
+is low and no result or fetch is sent. The BIST runs
 March C- over all 13 memories at core_clk: up w0; up r0 w1; up r1 w0; down r0
 w1; down r1 w0; up r0, on all 64 bits of every word. It takes about 2,600
 cycles and then sets BIST_DONE, with BIST_FAIL if any read differed. The BIST

@@ -213,10 +213,16 @@ Signal                            From        Bits  Function
 ``status_result_late``            rate unit   1     Pulse
 ``status_decided_unexpected``     store       1     Pulse
 ``bist_request``                  registers   1     Synchronized START, core domain level
-``bist_select``                   BIST        1     Memories owned by the BIST; all readies low
+``bist_select``                   BIST        1     Memories owned by the BIST
+``bist_hold``                     BIST        1     All readies low: a request being judged, or BIST
 ``bist_active``, ``_done``,       BIST        1     Core-domain levels
 ``_fail``, ``_refused``
 ================================  ==========  ====  ==============================================
 
 The sequencer leaves at least one cycle between ``field_start_copy`` and the
 first ``build_start`` of that region.
+
+The BIST unit raises ``bist_hold`` in the cycle that ``bist_request`` rises and
+judges ``core_idle`` two edges later. Every ready is registered from
+``bist_hold``, and ``core_idle`` follows a beat taken at that first edge by two
+edges, so the judgement sees every beat taken before the readies fell.

@@ -274,6 +274,7 @@ module cleome_mvr
 
   logic                                              bist_request;
   logic                                              bist_select;
+  logic                                              bist_hold;
   logic                                              bist_active;
   logic                                              bist_done;
   logic                                              bist_fail;
@@ -303,7 +304,7 @@ module cleome_mvr
   mvr_source_intake u_source_intake (
     .clk                  (group_clock[2]),
     .rst_n                (core_reset_n),
-    .bist_select          (bist_select),
+    .bist_hold            (bist_hold),
     .source_valid         (source_valid),
     .source_ready         (source_ready_unit),
     .source_data          (source_data),
@@ -326,7 +327,7 @@ module cleome_mvr
   mvr_window_intake u_window_intake (
     .clk                  (group_clock[2]),
     .rst_n                (core_reset_n),
-    .bist_select          (bist_select),
+    .bist_hold            (bist_hold),
     .fetch_valid          (fetch_valid),
     .fetch_ready          (fetch_ready),
     .fetch_channel        (fetch_channel),
@@ -697,7 +698,7 @@ module cleome_mvr
   mvr_vector_store u_vector_store (
     .clk                  (group_clock[3]),
     .rst_n                (core_reset_n),
-    .bist_select          (bist_select),
+    .bist_hold            (bist_hold),
     .band_valid           (band_valid),
     .band_ready           (band_ready_unit),
     .band_channel         (band_channel),
@@ -876,6 +877,7 @@ module cleome_mvr
     .bist_request (bist_request),
     .core_idle    (core_idle),
     .bist_select  (bist_select),
+    .bist_hold    (bist_hold),
     .bist_active  (bist_active),
     .bist_done    (bist_done),
     .bist_fail    (bist_fail),

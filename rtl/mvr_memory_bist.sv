@@ -8,6 +8,7 @@ module mvr_memory_bist (
   input  logic        bist_request,
   input  logic        core_idle,
   output logic        bist_select,
+  output logic        bist_hold,
   output logic        bist_active,
   output logic        bist_done,
   output logic        bist_fail,
@@ -35,6 +36,8 @@ module mvr_memory_bist (
 
   logic       request_previous;
   logic       request_rise;
+  logic [1:0] decide_delay;
+  logic       decide;
   logic       start;
   logic       running;
   logic [2:0] element;
@@ -46,20 +49,27 @@ module mvr_memory_bist (
   logic       step;
 
   // ---- Start and refusal ------------------------------------------------------
+  // The readies are held low from the edge after the request arrives, and the
+  // core is judged two edges later. core_idle lags an accepted beat by two
+  // edges, so a beat taken up to the hold is seen and the start is refused.
   assign request_rise = bist_request && !request_previous;
-  assign start        = request_rise && core_idle && !bist_active;
+  assign decide       = decide_delay[1];
+  assign start        = decide && bist_request && core_idle && !bist_active;
+  assign bist_hold    = request_rise || decide_delay != 2'b00 || bist_active;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       request_previous <= 1'b0;
+      decide_delay     <= 2'b00;
       bist_refused     <= 1'b0;
       bist_active      <= 1'b0;
     end else begin
       request_previous <= bist_request;
+      decide_delay     <= {decide_delay[0], request_rise};
 
       if (!bist_request) begin
         bist_refused <= 1'b0;
-      end else if (request_rise && !start) begin
+      end else if (decide && !start) begin
         bist_refused <= 1'b1;
       end
 

@@ -4,7 +4,7 @@
 module mvr_source_intake (
   input  logic            clk,
   input  logic            rst_n,
-  input  logic            bist_select,
+  input  logic            bist_hold,
 
   input  logic            source_valid,
   output logic            source_ready,
@@ -69,7 +69,7 @@ module mvr_source_intake (
       buffer_write_pointer <= buffer_write_pointer ^ push;
       buffer_read_pointer  <= buffer_read_pointer ^ pop;
       buffer_count         <= buffer_count_next;
-      source_ready         <= !buffer_count_next[1] && !bist_select;
+      source_ready         <= !buffer_count_next[1] && !bist_hold;
     end
   end
 

@@ -6,7 +6,7 @@ module mvr_vector_store
 (
   input  logic             clk,
   input  logic             rst_n,
-  input  logic             bist_select,
+  input  logic             bist_hold,
 
   input  logic             band_valid,
   output logic [1:0]       band_ready,
@@ -225,7 +225,7 @@ module mvr_vector_store
         last_x[c]     <= 7'(LAST_X);
       end else begin
         count         <= count_next;
-        band_ready[c] <= !bist_select && count_next != 2'd2;
+        band_ready[c] <= !bist_hold && count_next != 2'd2;
         if (push) begin
           write_slot <= !write_slot;
         end
@@ -274,7 +274,7 @@ module mvr_vector_store
       decided_ready      <= 1'b0;
     end else begin
       decided_count <= decided_count_next;
-      decided_ready <= !bist_select && decided_count_next != 2'd2;
+      decided_ready <= !bist_hold && decided_count_next != 2'd2;
       if (decided_push) begin
         decided_write_slot <= !decided_write_slot;
       end

@@ -6,7 +6,7 @@ module mvr_window_intake
 (
   input  logic                 clk,
   input  logic                 rst_n,
-  input  logic                 bist_select,
+  input  logic                 bist_hold,
 
   output logic                 fetch_valid,
   input  logic                 fetch_ready,
@@ -119,7 +119,7 @@ module mvr_window_intake
       buffer_write_pointer <= buffer_write_pointer ^ push;
       buffer_read_pointer  <= buffer_read_pointer ^ pop;
       buffer_count         <= buffer_count_next;
-      window_ready         <= !buffer_count_next[1] && !bist_select;
+      window_ready         <= !buffer_count_next[1] && !bist_hold;
     end
   end
 

@@ -24,7 +24,7 @@ module mvr_apb_registers_tb;
   logic [1:0][MAX_REFERENCES-1:0] active_reference_long_term;
   logic [1:0] field_start_copy = 0;
   logic core_idle = 1, status_result_late = 0, status_decided_unexpected = 0;
-  logic bist_request, bist_active, bist_done, bist_fail, bist_refused, bist_select;
+  logic bist_request, bist_active, bist_done, bist_fail, bist_refused, bist_select, bist_hold;
   logic [7:0] bist_address;
   logic bist_read, bist_write, bist_pattern, bist_compare, bist_expect;
   logic [12:0] bist_error = 0;

@@ -8,7 +8,7 @@ module mvr_memory_bist_tb;
 
   logic rst_n = 0;
   logic bist_request = 0, core_idle = 1;
-  logic bist_select, bist_active, bist_done, bist_fail, bist_refused;
+  logic bist_select, bist_hold, bist_active, bist_done, bist_fail, bist_refused;
   logic [7:0] bist_address;
   logic bist_read, bist_write, bist_pattern, bist_compare, bist_expect;
   logic [12:0] bist_error;
@@ -104,9 +104,13 @@ module mvr_memory_bist_tb;
   task automatic run_bist(logic expect_fail, string label, int corrupt = 0);
     observed.delete();
     bist_request = 1;
+    #0.1 check(bist_hold && !bist_active, {label, ": readies held as the request arrives"});
+    repeat (2) begin
+      @(negedge clk);
+      check(bist_hold && !bist_active && !bist_refused, {label, ": readies held while the core is judged"});
+    end
     @(negedge clk);
-    @(negedge clk);
-    check(bist_active && bist_select && !bist_refused, {label, ": started"});
+    check(bist_active && bist_select && bist_hold && !bist_refused, {label, ": started"});
     start_cycle = cycle;
     fork
       begin
@@ -178,7 +182,9 @@ module mvr_memory_bist_tb;
     core_idle = 0;
     bist_request = 1;
     repeat (2) @(negedge clk);
-    check(bist_refused && !bist_active, "refused when busy");
+    check(bist_hold && !bist_refused && !bist_active, "readies held while a busy core is judged");
+    @(negedge clk);
+    check(bist_refused && !bist_active && !bist_hold, "refused when busy, readies released");
     core_idle = 1;
     repeat (3) @(negedge clk);
     check(bist_refused && !bist_active, "refusal held while request high");
@@ -186,12 +192,24 @@ module mvr_memory_bist_tb;
     repeat (2) @(negedge clk);
     check(!bist_refused, "refusal cleared with request");
 
+    // ---- Core busy by the decision ----------------------------------------------
+    // A beat taken as the readies fall makes the core busy two edges later
+    bist_request = 1;
+    @(negedge clk);
+    core_idle = 0;
+    repeat (2) @(negedge clk);
+    check(bist_refused && !bist_active && !bist_hold, "refused when busy at the decision");
+    bist_request = 0;
+    core_idle = 1;
+    repeat (2) @(negedge clk);
+    check(!bist_refused && !bist_hold, "refusal cleared with request");
+
     // ---- Good memories ----------------------------------------------------------
     run_bist(0, "good");
     // Request while active is refused
     bist_request = 1;
-    repeat (2) @(negedge clk);
-    check(bist_refused, "refused while active");
+    repeat (3) @(negedge clk);
+    check(bist_refused && bist_active && bist_hold, "refused while active");
     bist_request = 0;
     repeat (2) @(negedge clk);
 

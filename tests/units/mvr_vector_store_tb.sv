@@ -8,7 +8,7 @@ module mvr_vector_store_tb;
 
   logic             clk;
   logic             rst_n = 0;
-  logic             bist_select = 0;
+  logic             bist_hold = 0;
   logic             band_valid = 0;
   logic [1:0]       band_ready;
   logic             band_channel = 0;
@@ -80,7 +80,7 @@ module mvr_vector_store_tb;
     mvr_ram_256x64 u_band_ram (
       .clk          (clk),
       .shift_hold   (1'b0),
-      .bist_select  (bist_select),
+      .bist_hold  (bist_hold),
       .bist_address (8'd0),
       .bist_read    (1'b0),
       .bist_write   (1'b0),
@@ -99,7 +99,7 @@ module mvr_vector_store_tb;
   mvr_ram_256x64 u_above_ram (
     .clk          (clk),
     .shift_hold   (1'b0),
-    .bist_select  (bist_select),
+    .bist_hold  (bist_hold),
     .bist_address (8'd0),
     .bist_read    (1'b0),
     .bist_write   (1'b0),
@@ -273,7 +273,7 @@ module mvr_vector_store_tb;
             end
           end
         end
-        if (!band_ready[c] && !bist_select) begin
+        if (!band_ready[c] && !bist_hold) begin
           ready_low_cycles[c]++;
         end
 
@@ -559,16 +559,16 @@ module mvr_vector_store_tb;
 
     // BIST select lowers every ready
     @(negedge clk);
-    bist_select = 1;
+    bist_hold = 1;
     @(negedge clk);
     if (band_ready != 2'b00 || decided_ready) begin
-      fail("ready high while bist_select is 1");
+      fail("ready high while bist_hold is 1");
     end
     repeat (4) @(negedge clk);
-    bist_select = 0;
+    bist_hold = 0;
     @(negedge clk);
     if (band_ready != 2'b11 || !decided_ready) begin
-      fail("ready low after bist_select fell");
+      fail("ready low after bist_hold fell");
     end
 
     // A decided vector without a region is discarded
