@@ -2134,6 +2134,188 @@ module cleome_mvr_tb;
     push_decided(0, make_entry(4, 4, 1, 1'b1, 1'b0), 0, 1'b0);
   endtask
 
+  // Start against a beat on one port. Core edges are numbered from the
+  // apb_clk edge at which apb_pready rises for the START write, the first
+  // core edge after it being edge 1. After a refusal the readies are held
+  // low through edge 5 and must be high again at edge 7, which leaves one
+  // edge for the registered ready to follow the decision.
+  localparam int PORT_SOURCE  = 0;
+  localparam int PORT_DECIDED = 1;
+  localparam int PORT_BAND    = 2;
+
+  realtime start_access_edge = -1.0;
+  int      start_port        = PORT_SOURCE;
+  int      start_closed_last = 0;
+  int      start_reopen_edge = 0;
+  bit      start_taken       = 1'b0;
+  int      start_taken_edge  = 0;
+
+  function automatic string port_name(int port);
+    case (port)
+      PORT_DECIDED: return "decided";
+      PORT_BAND:    return "band";
+      default:      return "source";
+    endcase
+  endfunction
+
+  function automatic bit beat_taken(int port);
+    case (port)
+      PORT_DECIDED: return decided_valid && decided_ready;
+      PORT_BAND:    return band_valid && band_ready[band_channel];
+      default:      return source_valid && source_ready;
+    endcase
+  endfunction
+
+  // A last closed edge of 0 means the BIST is expected to start, so the ports
+  // stay closed until the core reset that ends it.
+  always @(posedge core_clk) begin
+    int edge_index;
+    if (!core_rst_n)
+      start_access_edge = -1.0;
+    if (start_access_edge >= 0.0) begin
+      edge_index = int'($ceil(($realtime - start_access_edge) / core_period_ns));
+      if (!start_taken && beat_taken(start_port)) begin
+        start_taken      = 1'b1;
+        start_taken_edge = edge_index;
+      end
+      if (edge_index >= 4 && (start_closed_last == 0 || edge_index <= start_closed_last)) begin
+        if (source_ready || window_ready || band_ready != 2'b00 || decided_ready)
+          fail($sformatf("ready high at core edge %0d after the START access: source %b window %b band %b decided %b",
+                         edge_index, source_ready, window_ready, band_ready, decided_ready));
+        if (start_closed_last == 0 && (fetch_valid || result_valid))
+          fail($sformatf("fetch or result valid at core edge %0d after a START that must begin the BIST", edge_index));
+      end
+      if (start_reopen_edge > 0 && edge_index == start_reopen_edge &&
+          !(source_ready && window_ready && band_ready == 2'b11 && decided_ready))
+        fail($sformatf("readies not up again at core edge %0d after a refused start: source %b window %b band %b decided %b",
+                       edge_index, source_ready, window_ready, band_ready, decided_ready));
+    end
+  end
+
+  task automatic offer_beat(int port, int x);
+    case (port)
+      PORT_DECIDED: push_decided(0, make_entry(-8, 12, 1, 1'b1, 1'b0), 0, 1'b1);
+      PORT_BAND:    push_band(1, 1, 1, 0, 0);
+      default:      send_default(1, x, 0);
+    endcase
+  endtask
+
+  // Every driver presents a queued beat at the next rising edge, so the beat
+  // is queued at the falling edge one and a half periods ahead of its edge.
+  // A beat due at edge 1 is queued before apb_pready rises, which is why the
+  // access edge is predicted from penable and checked against the pin.
+  task automatic start_against_beat(int port, int target, int x, bit full_bist);
+    logic [31:0] status;
+    logic [31:0] data;
+    bit          error;
+    bit          refused;
+    realtime     ready_rise;
+    string       what;
+
+    what    = $sformatf("BIST start with a %s beat due at core edge %0d", port_name(port), target);
+    refused = target <= 3;
+    wait_idle_status();
+    if (port == PORT_BAND && band_queue[1].size() != 0)
+      fail("bench scenario: band entries still queued ahead of the timed one");
+    start_port        = port;
+    start_taken       = 1'b0;
+    start_closed_last = refused ? 5 : 0;
+    start_reopen_edge = refused ? 7 : 0;
+    ready_rise        = -1.0;
+
+    fork
+      apb_access(1'b1, ADDRESS_BIST, 32'd1, data, error);
+      begin
+        @(posedge apb_pready);
+        ready_rise = $realtime;
+      end
+      begin
+        wait (apb_psel && apb_penable);
+        start_access_edge = $realtime + 5.0;
+        do
+          @(negedge core_clk);
+        while ($realtime + (2.5 - target) * core_period_ns < start_access_edge);
+        offer_beat(port, x);
+      end
+    join
+    note($sformatf("%s: PSLVERR %0d, beat %s", what, error,
+                   start_taken ? $sformatf("taken at core edge %0d", start_taken_edge) : "not taken"));
+
+    // Bench timing
+    if (ready_rise < start_access_edge - 0.001 || ready_rise > start_access_edge + 0.001)
+      fail($sformatf("bench timing: apb_pready rose at %0.3f ns, expected %0.3f ns", ready_rise, start_access_edge));
+    if (start_taken && start_taken_edge < target)
+      fail($sformatf("bench timing: %s beat taken at core edge %0d, ahead of edge %0d",
+                     port_name(port), start_taken_edge, target));
+    if (refused && (!start_taken || start_taken_edge != target))
+      fail($sformatf("bench timing: %s beat taken at core edge %0d, expected edge %0d",
+                     port_name(port), start_taken ? start_taken_edge : -1, target));
+    if (error)
+      fail($sformatf("%s: PSLVERR on an idle block", what));
+
+    // Answer, read once START has dropped
+    for (int k = 0; k < 40; k++) begin
+      apb_read(ADDRESS_BIST, data);
+      if (!data[0])
+        break;
+    end
+    if (data[0])
+      fail($sformatf("%s: START still reads 1", what));
+    repeat (5)
+      @(posedge apb_clk);
+    read_status(status);
+
+    if (refused) begin
+      if (!status[STATUS_BIST_REFUSED] || status[STATUS_BIST_ACTIVE] || status[STATUS_BIST_DONE] ||
+          status[STATUS_BIST_FAIL]) begin
+        fail($sformatf("%s: STATUS 0x%02h, expected BIST_REFUSED alone", what, status[6:0]));
+        finish_run();
+      end
+
+      // The buffered beat must still be served
+      if (port == PORT_BAND)
+        send_default(1, 0, 1);
+      drain(20000, $sformatf("traffic after a %s", what));
+      if (port == PORT_DECIDED) begin
+        expect_sticky($sformatf("after a %s", what));
+        clear_sticky(STATUS_UNEXPECTED);
+      end
+      start_access_edge = -1.0;
+      return;
+    end
+
+    if (!status[STATUS_BIST_ACTIVE] || status[STATUS_BIST_REFUSED] || status[STATUS_BIST_DONE] ||
+        status[STATUS_BIST_FAIL]) begin
+      fail($sformatf("%s: STATUS 0x%02h, expected BIST_ACTIVE alone", what, status[6:0]));
+      finish_run();
+    end
+    bist_quiet = 1'b1;
+    if (full_bist) begin
+      wait_bist_status(STATUS_BIST_DONE, status);
+      if (!status[STATUS_BIST_DONE] || status[STATUS_BIST_FAIL] || !status[STATUS_BIST_ACTIVE] ||
+          status[STATUS_BIST_REFUSED])
+        fail($sformatf("%s: STATUS 0x%02h at the end of the BIST", what, status[6:0]));
+    end else begin
+      wait_cycles(64);
+    end
+    if (start_taken)
+      fail($sformatf("%s: beat taken at core edge %0d, with the BIST running", what, start_taken_edge));
+    if (!source_valid)
+      fail($sformatf("bench: the %s beat was not held on the port during the BIST", port_name(port)));
+
+    // A core reset ends the BIST and traffic starts again on the zeroed RAMs
+    bist_quiet = 1'b0;
+    core_reset(16);
+    expect_ports_up($sformatf("after a %s", what));
+    for (int channel = 0; channel < 2; channel++) begin
+      open_field(channel, 10);
+      push_band(channel, 0, 0);
+    end
+    send_default(0, 0, 0, 1'b1);
+    send_default(1, 0, 0, 1'b1);
+    drain(20000, $sformatf("traffic after a %s", what));
+  endtask
+
   task automatic run_mbist();
     bank_t        bank [2];
     logic [31:0]  status;
@@ -2216,40 +2398,13 @@ module cleome_mvr_tb;
     end
     drain(20000, "traffic after a BIST start met by traffic");
 
-    // Start with a beat taken at the first core edge after apb_pready rises.
-    // The beat is still in the input buffer when the core looks, so the
-    // request must be refused.
-    wait_idle_status();
-    fork
-      apb_access(1'b1, ADDRESS_BIST, 32'd1, data, error);
-      begin
-        realtime access_edge;
-        realtime taken;
-        // apb_pready rises at the apb_clk edge half a period after penable
-        wait (apb_psel && apb_penable);
-        access_edge = $realtime + 5.0;
-        do
-          @(negedge core_clk);
-        while ($realtime + 1.5 * core_period_ns < access_edge);
-        send_default(1, 3, 0);
-        do
-          @(negedge core_clk);
-        while (!(source_valid && source_ready));
-        taken = $realtime + core_period_ns / 2.0;
-        if (taken < access_edge || taken > access_edge + core_period_ns)
-          fail($sformatf("bench timing: beat taken at %0.3f ns, expected the first core edge after %0.3f ns",
-                         taken, access_edge));
-      end
-    join
-    if (error)
-      fail("BIST start one cycle ahead of a source beat: PSLVERR on an idle block");
-    wait_bist_status(STATUS_BIST_DONE, status);
-    if (!status[STATUS_BIST_REFUSED] || status[STATUS_BIST_ACTIVE] || status[STATUS_BIST_DONE]) begin
-      fail($sformatf("BIST start with a source beat in the input buffer: STATUS 0x%02h, expected BIST_REFUSED alone",
-                     status[6:0]));
-      finish_run();
-    end
-    drain(20000, "traffic after a BIST start met by a buffered beat");
+    // Start against a beat at each core edge after the access
+    for (int target = 1; target <= 3; target++)
+      start_against_beat(PORT_SOURCE, target, 2 + target, 1'b0);
+    start_against_beat(PORT_DECIDED, 3, 0, 1'b0);
+    start_against_beat(PORT_BAND, 3, 0, 1'b0);
+    for (int target = 4; target <= 6; target++)
+      start_against_beat(PORT_SOURCE, target, target == 4 ? 6 : 1, target == 4);
 
     // APB reset during a second BIST: the BIST goes on and the ports stay closed
     wait_idle_status();
