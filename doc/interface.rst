@@ -394,7 +394,7 @@ Counting core_clk edges from the apb_clk edge at which ``apb_pready`` rises for
 the START write, every data-port ready is low after the third edge, so no beat
 is taken after it. The core decides at the fifth edge, from its state after the
 third. It starts the BIST if it was idle then, and otherwise refuses it, sets
-BIST_REFUSED and raises its readies again after the fifth edge. A beat taken at
+BIST_REFUSED and raises its readies again after the sixth edge. A beat taken at
 the third edge or earlier is still in an input buffer when the core looks, so
 the BIST is refused and the beat is kept. During the BIST every data-port ready
 is low and no result or fetch is sent. The BIST runs

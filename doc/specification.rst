@@ -382,6 +382,13 @@ reference model ``mvr_model_pkg``. Its runs are listed under ``bench`` in
 netlists, and it also plants mutants in the RTL and runs the testbench against
 each one.
 
+The ``mbist`` run starts the BIST against a beat timed to each core_clk edge
+from the first to the sixth after ``apb_pready`` rises for the START write. A
+source beat at edges 1 to 3, a decided entry and a band entry at edge 3 must
+be taken, refused and kept, and a source beat at edges 4 to 6 must never be
+taken while the BIST starts. Every data-port ready must be low from edge 4,
+until a core reset after a start or until edge 7 after a refusal.
+
 9.1 Surviving mutants
 ---------------------
 

@@ -86,12 +86,6 @@ estimate and carries the 10% derate.
   Release 1.0 (commit 779281c) carries the route without the held-wire
   detach of commit 1e8463a, so its ECO stage would give a repair up and list
   it; main carries the fix.
-- A BIST start races source traffic. A source beat taken at the second,
-  third or fourth core_clk edge after `apb_pready` rises for the START write
-  is accepted and lost, and the BIST starts anyway, with `source_ready` high
-  for two cycles after the start (row `bist_start_race`). A probe of the
-  mbist run showed it. A beat at the first edge is refused, as the mbist run
-  checks.
 - The shift workload's IR check charges the macros their full-use power,
   which is pessimistic.
 - The clock-path slew limit leaves little margin. On R8's extraction the
