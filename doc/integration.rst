@@ -33,8 +33,12 @@ chip team needs to place and close the block.
 
 ``make handoff RUN=Rn`` gathers the set into ``build/handoff`` after ``make
 signoff``. It rebuilds nothing, fails by name on any missing input, and
-refuses a database or GDS other than the one that sign-off judged. The files
-are listed in the following table.
+refuses a database or GDS other than the one that sign-off judged. It also
+runs ``make integration-figures``, which measures the pin tables, the
+reference register arrivals, the interface slacks and the ``apb_clk`` and
+``scan_clk`` arrivals on the build and writes them, each headed by the run and
+commit, into ``build/handoff/integration``. The files are listed in the
+following table.
 
 ================================  =============================================
 File                              Contents

@@ -6,7 +6,7 @@ HANDOFF     := build/handoff
 COMPARE_DIR := build/compare
 RUN         ?=
 
-.PHONY: handoff compare-views
+.PHONY: handoff compare-views integration-figures
 
 # ---- Timing models against the block -----------------------------------------
 # The block's own port timing on the final extraction first, then the late and
@@ -28,6 +28,19 @@ compare-views:
 	  echo "COMPARE VIEWS FAIL: a timing model hides setup or hold, see $(COMPARE_DIR)"; exit 1; \
 	fi
 	@echo "COMPARE VIEWS PASS: no model hides setup or hold by more than 1 ps"
+
+# ---- Integration figures -----------------------------------------------------
+# The tables of the integration notes, measured on a build's views and final
+# extraction. FIGURES_FLOW and COMMIT name another build and its commit, which
+# is then read as it is.
+FIGURES_FLOW ?= $(BUILD)
+COMMIT       ?=
+
+integration-figures:
+	@RUN=$(RUN) COMMIT=$(COMMIT) FLOW_DIR=$(FIGURES_FLOW) FIGURES_OUT=$(HANDOFF)/integration \
+	  PYTHON_EXE=$(PYTHON_EXE) scripts/integration_figures.sh
+	@cat $(HANDOFF)/integration/pins.rst $(HANDOFF)/integration/interface_timing.rst \
+	  $(HANDOFF)/integration/clock_arrivals.rst
 
 # ---- Hand-off set ------------------------------------------------------------
 # Gathered from the views and the sign-off run as they stand, so nothing is

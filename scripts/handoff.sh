@@ -160,8 +160,12 @@ done
 cp "$compare/compare_slow.txt" "$handoff/timing/compare_slow.txt"
 cp "$compare/compare_fast.txt" "$handoff/timing/compare_fast.txt"
 
-# ---- Manifest ----------------------------------------------------------------
+# ---- Integration figures -----------------------------------------------------
 commit=$(git rev-parse HEAD)
+RUN=$run COMMIT=$commit FLOW_DIR=$flow FIGURES_OUT=$handoff/integration PYTHON_EXE=$python \
+  scripts/integration_figures.sh
+
+# ---- Manifest ----------------------------------------------------------------
 if [[ -z $(git status --porcelain) ]]; then
   tree=clean
 else
