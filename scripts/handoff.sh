@@ -120,15 +120,16 @@ rm "$handoff/scan_definition.log"
 # ---- IR maps -----------------------------------------------------------------
 # Sign-off solves the function workload at its measured power, so that map is
 # scaled by 1.25. The shift check already solves at 1.25 times its power.
-read -r power_mw window_ns power_text < <("$python" -c '
-import json, sys
+read -r power_mw window_ns window_from window_to power_text < <("$python" -c '
+import json, sys, tomllib
 report = json.load(open(sys.argv[1]))
 figures = report["figures"]
+power = tomllib.load(open(sys.argv[2], "rb"))["power"]
 text = [item["text"] for item in report["checks"]["power"]["items"] if item["name"] == "total"][0]
-print("%.2f %.0f %s" % (figures["power_mw"], figures["workload_ns"], text))
-' "$signoff/report.json")
+print("%.2f %.0f %d %d %s" % (figures["power_mw"], figures["workload_ns"], power["from_ns"], power["to_ns"], text))
+' "$signoff/report.json" signoff/cleome_mvr.toml) || fail "power figures or window, see $signoff/report.json"
 scaled_mw=$("$python" -c "print(f'{1.25 * $power_mw:.2f}')")
-function_note="window: sign-off power check, $power_text, $window_ns ns; map at 1.25 x $power_mw = $scaled_mw mW"
+function_note="window: sign-off power check, $power_text, $window_ns ns from $window_from to $window_to ns of +test=workload; map at 1.25 x $power_mw = $scaled_mw mW"
 
 shift_power=$(sed -n 's/^Power: *//p' "$flow/ir_shift/ir_shift.txt")
 shift_note="window: one 5 ns shift period, every scan flop toggling once; $shift_power"
