@@ -201,6 +201,24 @@ that covers it.
        the release clone sits beside the locked limits, and recording is a
        target of its own
      - ``make worst-paths``, ``make record``
+   * - C8
+     - Sign-off's power check averaged the whole workload run (113.43 mW on
+       R8), whose reset, configuration and drain dilute the densest stretch
+       that the IR limit names
+     - Low
+     - Power and IR are taken over the densest 3,072 ns of the run, 1,024 to
+       4,096 ns, found from a toggle profile of the run (block specification,
+       section 7). On R8's layout the power rose to 114.80 mW and the VSS
+       drop from 1.938% to 1.944%
+     - Sign-off ``power`` and ``ir``
+   * - C9
+     - The integration notes' pin, interface and clock tables were measured
+       by hand on R7 and not again on the release build
+     - Low
+     - ``make integration-figures``, run by ``make handoff``, measures them on
+       the build and heads each table with its run and commit. On R7's build
+       it gives every figure of the hand-made interface table
+     - ``make handoff``
 
 3 Decisions
 ===========

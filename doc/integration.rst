@@ -433,7 +433,12 @@ discarded. The tag changes at every core reset, so beats of requests made
 before a reset are dropped (interface specification, sections 3.2 and 4.7).
 
 The memory BIST is started by writing 1 to BIST_CONTROL START while STATUS
-IDLE reads 1. During the BIST every data-port ready is low. It runs March C-
+IDLE reads 1. The block then drops every data-port ready from the third
+``core_clk`` edge after ``apb_pready`` rises and judges its idle state two
+edges later. A beat taken before the readies fell makes it refuse the start
+with BIST_REFUSED and keep the beat, and the readies rise again after the
+sixth edge, so a neighbour may keep offering beats while START is written.
+During the BIST every data-port ready is low. It runs March C-
 over all 13 memories in about 2,600 ``core_clk`` cycles and then sets
 BIST_DONE, with BIST_FAIL on any mismatch. The BIST leaves every word at zero,
 so a core reset is required before traffic resumes (interface specification,
