@@ -23,7 +23,10 @@ Cleome-MVR interface specification. The unit boundaries are given in the
 Cleome-MVR unit boundaries document.
 
 Release 1.0 of the block is commit 779281c, signed off on run R8 of the
-Cleome-MVR run table.
+Cleome-MVR run table. Release candidate 1.1 is commit f16afed, run R9, which
+holds the data-port readies while a BIST start is judged. R9 passes the
+sign-off run but misses the 80 ps clock-path limit of section 8 at four clock
+pins, so it is not signed off.
 
 2 Sizing
 ========
@@ -365,7 +368,10 @@ drivers and splitting long or heavily loaded feeds, because routing adds slew.
 The timer applies no clock-path limit to a propagated clock, so the tree stage
 and the check measure the slew themselves. The check reads every clock pin on
 the final extraction at SS, TT and FF in each mode. TT reads the slow corner's
-SPEF, since the kit has one set of extraction rules.
+SPEF, since the kit has one set of extraction rules. On R9 the 15% proved too
+little on two feeds: an SRAM clock buffer fed over 83 um read 86.3 ps at SS,
+and leaf inputs under a gated BUFx16f root with 16 loads read 81.9 ps at FF,
+where the tree stage had estimated both under 68 ps.
 
 Repair margins are set by how far each estimate lies from the extraction of
 the routed layout. The margins and the differences that set them are given
