@@ -27,7 +27,10 @@ generates the integration tables. One uninterrupted `make record
 THREADS=8` in a fresh clone beside the locked limits took it from RTL to GDS,
 views and sign-off in 203.3 minutes. The sign-off run ended in SIGNOFF PASS
 with 28 checks passed, the lock among them, and recorded its figures in
-`runs/signoff.csv`. Every own check passed except `check-clock-slew`, which
+`runs/signoff.csv`. A second sign-off run on the same build with `--release`
+compared that record and passed with 29 checks, `lock` 2 of 2 and `record`
+20 of 20 among them, and only N/A lines besides (`runs/r9/release.txt`).
+Every own check passed except `check-clock-slew`, which
 reads 86.3 ps at SS on one SRAM clock buffer input and up to 81.9 ps at FF on
 three leaf buffer inputs, against the 80 ps clock-path limit. **Candidate 1.1
 is therefore not signed off**, and the miss stands in `signoff/pending` as
