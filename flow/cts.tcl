@@ -366,13 +366,17 @@ puts [format "Ungated registers: %d, mean arrival %.1f" [llength $ungated] $regi
 # Feeds are looked for among the buffers within reach of the clock input,
 # and only where none lies within reach among all of them. A gate raised to
 # an upper net had hung on wires up to 150 um long, whose clock edge reached
-# 130 ps at TT. An SRAM buffer restores the edge for its two pins, so its
-# reach is longer.
-set gate_reach     [ord::microns_to_dbu 40.0]
-set macro_reach    [ord::microns_to_dbu 100.0]
+# 130 ps at TT. An SRAM buffer is fed from any net of its tree, with a
+# repeater for every reach of the distance counted in its estimate, since
+# the nets within reach of the window banks are all leaves.
+set feed_reach     [ord::microns_to_dbu 40.0]
 set wire_ps_per_um 0.25
 
-proc best_feed {root_name x y wanted reach} {
+proc repeater_count {distance reach} {
+  return [expr {max(0, int(ceil(double($distance) / $reach)) - 1)}]
+}
+
+proc best_feed {root_name x y wanted reach {repeater_ps ""}} {
   global wire_ps_per_um
   set near NULL
   set near_error -1
@@ -383,6 +387,9 @@ proc best_feed {root_name x y wanted reach} {
     set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
     set estimate [expr {[arrival [pin_name [$net getFirstOutput]]] \
       + $wire_ps_per_um * [ord::dbu_to_microns $distance]}]
+    if {$repeater_ps ne ""} {
+      set estimate [expr {$estimate + [repeater_count $distance $reach] * $repeater_ps}]
+    }
     set error [expr {abs($estimate - $wanted)}]
     if {$best_error < 0 || $error < $best_error} {
       set best_error $error
@@ -393,7 +400,7 @@ proc best_feed {root_name x y wanted reach} {
       set near $net
     }
   }
-  if {$near ne "NULL"} {
+  if {$near ne "NULL" && $repeater_ps eq ""} {
     return $near
   }
   return $best
@@ -404,11 +411,12 @@ proc best_feed {root_name x y wanted reach} {
 # two clock pins load 50 fF. A macro can lie far from the registers of its
 # group, so the feed is the buffered net of the group tree whose arrival
 # plus the wire to the macro comes nearest to the registers' mean less the
-# buffer's own stage. The stage and the wire figure were read from a first
-# tree at SS.
+# buffer's own stage. The stage, the wire figure and the repeater's own
+# delay on top of its wire were read from first trees at SS.
 set macro_buffer      BUFx12f_ASAP7_75t_SL
 set macro_gap         [ord::microns_to_dbu 1.5]
 set macro_stage_ps    45.0
+set macro_repeater_ps 15.0
 set macro_index       0
 set macro_roots       {}
 set macro_entries     {}
@@ -424,7 +432,7 @@ dict for {inst_name pins} $macro_entries {
   set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
 
   set wanted [expr {$register_target - $macro_stage_ps}]
-  set feed [best_feed $root_name $pin_x $pin_y $wanted $macro_reach]
+  set feed [best_feed $root_name $pin_x $pin_y $wanted $feed_reach $macro_repeater_ps]
 
   # The buffer goes just outside the macro edge that holds the pin
   set macro_box [$inst getBBox]
@@ -452,14 +460,14 @@ estimate_parasitics -placement
 
 # A branch below a clock input moves to the buffered net of its group tree
 # whose arrival brings the branch's sinks nearest the ungated registers
-proc raise_branch {input_iterm output_net root_name target reach} {
+proc raise_branch {input_iterm output_net root_name target reach {repeater_ps ""}} {
   set sink_arrivals [lmap pin [clock_net_sinks $output_net] {arrival $pin}]
   if {[llength $sink_arrivals] == 0} {
     return
   }
   set branch [expr {[mean $sink_arrivals] - [arrival [pin_name $input_iterm]]}]
   lassign [iterm_location $input_iterm] x y
-  set best_net [best_feed $root_name $x $y [expr {$target - $branch}] $reach]
+  set best_net [best_feed $root_name $x $y [expr {$target - $branch}] $reach $repeater_ps]
   if {$best_net ne [$input_iterm getNet]} {
     $input_iterm disconnect
     $input_iterm connect $best_net
@@ -468,20 +476,50 @@ proc raise_branch {input_iterm output_net root_name target reach} {
 
 foreach gate $gates {
   raise_branch [$gate findITerm CLK] [[$gate findITerm GCLK] getNet] \
-    [dict get $gate_roots [$gate getName]] $register_target $gate_reach
+    [dict get $gate_roots [$gate getName]] $register_target $feed_reach
 }
 estimate_parasitics -placement
 
 # ---- SRAM clock buffers in the tree ------------------------------------------
 # A buffer fed at the leaf level left the SRAM clock pins 35 to 55 ps after
 # the latest register, since its own delay and the 50 fF of the two pins come
-# on top of the leaf, so each is raised like a clock gate
+# on top of the leaf, so each is raised like a clock gate.
+# A feed beyond the reach gets its repeaters along the path. An 83 um feed
+# with one buffer at its end read 63 ps on placement parasitics and 86 ps
+# routed, so a long feed is never left to the slew pass.
+set macro_repeaters 0
 for {set index 1} {$index <= $macro_index} {incr index} {
   set buffer [$block findInst clock_macro_buffer_$index]
-  raise_branch [$buffer findITerm A] [[$buffer findITerm Y] getNet] \
-    [dict get $macro_roots $index] $register_target $macro_reach
+  set input [$buffer findITerm A]
+  set root_name [dict get $macro_roots $index]
+  raise_branch $input [[$buffer findITerm Y] getNet] $root_name $register_target \
+    $feed_reach $macro_repeater_ps
+
+  lassign [iterm_location [[$input getNet] getFirstOutput]] driver_x driver_y
+  lassign [iterm_location $input] x y
+  set stops [repeater_count [expr {abs($x - $driver_x) + abs($y - $driver_y)}] $feed_reach]
+  if {$stops < 1} {
+    continue
+  }
+
+  # From the buffer back to the feed, so each repeater takes the one after it.
+  # The move above was made behind the resizer, which must see it before a
+  # buffer goes in (EST-0104).
+  estimate_parasitics -placement
+  set load [pin_name $input]
+  for {set stop $stops} {$stop >= 1} {incr stop -1} {
+    set share [expr {double($stop) / ($stops + 1)}]
+    set repeater_x [ord::dbu_to_microns [expr {round($driver_x + $share * ($x - $driver_x))}]]
+    set repeater_y [ord::dbu_to_microns [expr {round($driver_y + $share * ($y - $driver_y))}]]
+    set repeater [insert_buffer -buffer_cell $repeater_cell -load_pins [get_pins $load] \
+      -location [list $repeater_x $repeater_y] \
+      -buffer_name clock_macro_buffer_${index}_repeater$stop -net_name clock_macro_feed_${index}_$stop]
+    set load [get_full_name $repeater]/A
+    incr macro_repeaters
+  }
 }
 estimate_parasitics -placement
+puts "SRAM feeds beyond the reach: $macro_repeaters repeaters"
 set macro_arrivals {}
 for {set index 1} {$index <= $macro_index} {incr index} {
   set output [[[$block findInst clock_macro_buffer_$index] findITerm Y] getNet]
@@ -658,7 +696,13 @@ unset_case_analysis [get_ports test_mode]
 # timer itself never applies a clock-path limit, since it skips ideal clock
 # pins and reads propagated ones as data, so repair_design cannot be left to
 # meet it.
+# A net with 30 fF or more of input pins is held to 80% of the limit. Such a
+# net of 16 BUFx12f inputs under a BUFx16f read 66.4 ps here and 81.9 ps at
+# FF once routed, 23% more, where the wire resistance of the route acts on
+# the whole pin load.
 set slew_target  [expr {0.85 * [clock_slew_limit]}]
+set heavy_target [expr {0.80 * [clock_slew_limit]}]
+set heavy_load   30e-15
 set driver_sizes {
   BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL
 }
@@ -666,7 +710,6 @@ set gate_sizes   {ICGx4_ASAP7_75t_SL ICGx5_ASAP7_75t_SL}
 set split_cell   BUFx12f_ASAP7_75t_SL
 set split_loads  6
 set split_span   [ord::microns_to_dbu 30.0]
-set feed_reach   [ord::microns_to_dbu 40.0]
 set split_index  0
 
 proc driver_location {net} {
@@ -724,24 +767,38 @@ proc split_loads {net entries} {
   return $added
 }
 
+proc net_target {pin} {
+  global slew_target heavy_target heavy_load
+  set load [sta::Net_pin_capacitance [get_nets -of_objects $pin] [sta::cmd_scene] max]
+  return [expr {$load >= $heavy_load ? $heavy_target : $slew_target}]
+}
+
 for {set round 1} {$round <= 6} {incr round} {
   set slow_inputs {}
+  set targets {}
   set worst 0.0
   foreach row [clock_path_slews] {
     lassign $row pin slew
     set worst [expr {max($worst, $slew)}]
-    if {$slew <= $slew_target || [get_property $pin direction] ne "input"} {
+    if {$slew <= $heavy_target || [get_property $pin direction] ne "input"} {
       continue
     }
     set iterm [sta::sta_to_db_pin $pin]
     if {$iterm eq "NULL"} {
       continue
     }
+    set net_name [[$iterm getNet] getName]
+    if {![dict exists $targets $net_name]} {
+      dict set targets $net_name [net_target $pin]
+    }
+    if {$slew <= [dict get $targets $net_name]} {
+      continue
+    }
     lassign [iterm_location $iterm] x y
-    dict lappend slow_inputs [[$iterm getNet] getName] [list $iterm $x $y]
+    dict lappend slow_inputs $net_name [list $iterm $x $y]
   }
-  puts [format "Clock slew, round %d: worst %.1f ps, %d net(s) over %.1f ps" \
-    $round $worst [dict size $slow_inputs] $slew_target]
+  puts [format "Clock slew, round %d: worst %.1f ps, %d net(s) over %.1f ps (%.1f ps at %.0f fF)" \
+    $round $worst [dict size $slow_inputs] $slew_target $heavy_target [expr {$heavy_load * 1e15}]]
   if {[dict size $slow_inputs] == 0} {
     break
   }
