@@ -371,7 +371,13 @@ the final extraction at SS, TT and FF in each mode. TT reads the slow corner's
 SPEF, since the kit has one set of extraction rules. On R9 the 15% proved too
 little on two feeds: an SRAM clock buffer fed over 83 um read 86.3 ps at SS,
 and leaf inputs under a gated BUFx16f root with 16 loads read 81.9 ps at FF,
-where the tree stage had estimated both under 68 ps.
+where the tree stage had estimated both under 68 ps. The tree stage therefore
+feeds every SRAM clock buffer from within the 40 um reach of the clock gates,
+with BUFx12f repeaters spaced along a longer feed, and holds a net that carries
+30 fF or more of input pins to 64 ps (80% of the limit), since the routed wire
+acts on the whole pin load. On global-route parasitics this read 68.0 ps at SS
+and 60.5 ps at FF at the worst clock pin, where R9's tree read 78.2 and 73.0 ps
+(trial CS2).
 
 Repair margins are set by how far each estimate lies from the extraction of
 the routed layout. The margins and the differences that set them are given
