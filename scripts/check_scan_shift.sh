@@ -31,7 +31,7 @@ yosys -q -l $out/cells.log -p "$commands write_verilog -noattr $out/cells.v" \
 # Verilator, because Icarus had not finished one of the four loads in ten
 # minutes. Flops start from random values, so a chain that never reaches its
 # port reads as a mismatch rather than as X.
-verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 4 \
+verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j ${THREADS:-4} \
   --Mdir $out/obj --top-module scan_shift_tb \
   rtl/mvr_pkg.sv tests/scan/scan_shift_tb.sv tests/scan/clock_gate_model.v \
   models/fakeregfile_128x64.v models/fakeram_256x64.v $out/cells.v $out/cleome_mvr_scan.v \
