@@ -139,7 +139,7 @@ place:        $(BUILD)/4_place.odb
 # ---- Scan checks -------------------------------------------------------------
 SCAN_DB := $(BUILD)/4_2_scan_chains.odb
 
-.PHONY: check-scan check-scan-fault check-scan-shift
+.PHONY: check-scan check-scan-fault check-scan-shift check-scan-shift-fault
 
 check-scan: scan_chains
 	SCAN_DB=$(SCAN_DB) $(OPENROAD) scripts/check_scan_chains.tcl
@@ -173,6 +173,29 @@ check-scan-fault: scan_chains
 check-scan-shift: scan_chains
 	SCAN_DB=$(SCAN_DB) CHAIN_TABLE=$(BUILD)/scan_chains.txt OUT=$(BUILD)/scan_shift \
 	  scripts/check_scan_shift.sh
+
+# With shift_clk1 inverted at its buffer, group 1 passes test_se on after
+# group 2's edge. The shift simulation must then fail in a chain of group 2 or 3,
+# whose first shift becomes a capture.
+SHIFT_FAULT_MESSAGE := ^ERROR run [0-9]+ chain (8|9|1[0-5]) shift [0-9]+:
+
+check-scan-shift-fault: scan_chains
+	@mkdir -p build/faults
+	@SCAN_DB=$(SCAN_DB) FAULT_DB=build/faults/scan_shift_clk1.odb \
+	  $(OPENROAD) tests/scan/invert_shift_clock.tcl > build/faults/scan_shift_clk1.log 2>&1 || \
+	  { tail -n 20 build/faults/scan_shift_clk1.log; exit 1; }
+	@if SCAN_DB=build/faults/scan_shift_clk1.odb CHAIN_TABLE=$(BUILD)/scan_chains.txt \
+	  OUT=build/faults/scan_shift_clk1 scripts/check_scan_shift.sh \
+	  > build/faults/check_scan_shift_clk1.log 2>&1; then \
+	  echo "check_scan_shift passed with shift_clk1 inverted"; exit 1; \
+	fi
+	@grep -q "^SCAN SHIFT FAIL" build/faults/check_scan_shift_clk1.log || \
+	  { echo "check_scan_shift gave no verdict with shift_clk1 inverted"; exit 1; }
+	@grep -Eq '$(SHIFT_FAULT_MESSAGE)' build/faults/check_scan_shift_clk1.log || \
+	  { echo "check_scan_shift failed with shift_clk1 inverted without its message"; exit 1; }
+	@echo "check_scan_shift fails with shift_clk1 inverted, as it must"
+	@grep -E '$(SHIFT_FAULT_MESSAGE)' build/faults/check_scan_shift_clk1.log | head -n 1
+	@grep -E '^[0-9]+ bits compared' build/faults/check_scan_shift_clk1.log | head -n 1
 
 # ---- Continuous integration --------------------------------------------------
 ci-flow: global_place

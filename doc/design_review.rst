@@ -182,7 +182,8 @@ that covers it.
      - The ``mbist`` run also starts a BIST against a beat in the source
        buffer, which catches 99. Mutants 13 and 16 are listed with their
        reasons in the block specification (section 9.1)
-     - Sign-off ``mutants``
+     - Sign-off ``mutants``, and ``make check-scan-shift-fault`` for 13 on the
+       stitched netlist
    * - C6
      - A BIST start races source traffic. A beat taken at the second to
        fourth core_clk edge after the START write is lost, and the BIST

@@ -436,8 +436,8 @@ until a core reset after a start or until edge 7 after a refusal.
 9.1 Surviving mutants
 ---------------------
 
-Two mutants of the sign-off draw survive, because no port can show them. They
-are given in the following table.
+Two mutants of the sign-off draw survive the testbench, because no port of the
+RTL can show them. They are given in the following table.
 
 ======  ===========================================  =======================================================
 Mutant  Change                                       Reason
@@ -452,9 +452,19 @@ Mutant  Change                                       Reason
                                                      so a search in capture returns the same results. The
                                                      later scan enable of groups 2 and 3 only moves the
                                                      release of their memory enables, which no port shows.
-                                                     ``make check-scan-shift`` simulates the shift on
-                                                     shift_clk1 in the stitched netlist, but it was not
-                                                     run on this mutation.
+                                                     In the stitched netlist the fault is seen at
+                                                     ``test_so``. ``make check-scan-shift-fault`` inverts
+                                                     the buffer there and requires the shift simulation
+                                                     to fail. Group 1 then registers ``test_se`` after
+                                                     group 2's edge, so groups 2 and 3 get scan enable
+                                                     one period later than the interface specifies. In
+                                                     the four of the eight loads where group 0 registers
+                                                     ``test_se`` only at the edge that the load counts
+                                                     from, their first shift edge captures instead, and
+                                                     the first bit loaded into chains 8 to 15 is lost.
+                                                     Group 1 itself still loads correctly, because its
+                                                     test pins are held for four edges and it now shifts
+                                                     two edges after its own.
 16      Reset of ``data_out`` in the APB-to-core     The register clears one core_clk edge late. The core
         synchronizer removed                         reset synchronizer holds the internal reset for at
                                                      least two edges, and every register that reads

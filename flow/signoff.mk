@@ -112,7 +112,8 @@ worst-paths: $(BUILD)/6_final.odb
 # moves them, 'make record' writes them there instead, and the file is then
 # committed.
 OWN_CHECKS := check-floorplan-placed check-floorplan-fault check-scan check-scan-fault \
-              check-scan-shift check-clock check-clock-fault check-clock-slew check-clock-slew-fault \
+              check-scan-shift check-scan-shift-fault \
+              check-clock check-clock-fault check-clock-slew check-clock-slew-fault \
               check-cells check-cells-fault \
               check-fourstate check-fourstate-fault check-ir-shift check-ir-shift-fault ir-maps \
               worst-paths

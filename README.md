@@ -99,7 +99,8 @@ estimate and carries the 10% derate.
 - The test_phase proof assumes that test_mode does not change at a scan_clk
   edge, which the ring's preset recovery and removal times require.
 - Mutants 13 and 16 of sign-off's draw survive, for the reasons given in the
-  block specification (section 9.1).
+  block specification (section 9.1). On the stitched netlist, mutant 13 fails
+  the shift simulation (`make check-scan-shift-fault`).
 - The SRAM views are typical-only, so the macro paths rest on estimates with
   a 10% derate.
 - The Liberty models of each corner come as a late and an early model, which
@@ -142,6 +143,7 @@ planted faults of both checks. From a clean clone with an empty HOME it took
 |---|---|
 | `make place` | Synthesis, floorplan, scan flops, power grid, placement, scan chains, repair |
 | `make check-scan`, `check-scan-shift` | Chain lengths and shares, port registers on their port's shift clock, and a shift simulation of every chain |
+| `make check-scan-fault`, `check-scan-shift-fault` | The same checks on planted faults, which must fail with their own message (the shift simulation with shift_clk1 inverted at its buffer) |
 | `make prove-test-phase` | k-induction proof that test_phase changes only where shift_clk0 rises, behind the multicycle path in the scan-mode SDC |
 | `make check-floorplan`, `check-cells` | Floorplan, pin and scan targets; SLVT and hold-buffer shares |
 | `make cts`, `route`, `eco`, `final`, `views` | Clock tree and repair, routing, timing ECO on the routed database, final layout and GDS, hand-off views |
