@@ -167,7 +167,8 @@ that covers it.
      - High
      - The repaired nets are routed in a session of their own, with every
        other wired net held as a special net
-     - Forced trial E2
+     - Forced trials E2 (route session by hand) and E3 (``make eco`` from
+       start to end, signed off)
    * - C4
      - The Liberty model kept only the longest path to each output and left
        out the 5% derates, so it hid up to 235.5 ps of hold at SS and
