@@ -160,7 +160,8 @@ that covers it.
      - Medium
      - A clock-path limit of 80 ps in every SDC, and a tree stage that sizes
        or splits every driver over 68 ps
-     - ``make check-clock-slew`` at SS, TT and FF in every mode; trial CS1
+     - ``make check-clock-slew`` at SS, TT and FF in every mode; trial CS1,
+       runs R8 and R10
    * - C3
      - A late hold repair on the routed database never finished its route
        (R4, E1): each round walked the whole die and stopped on DRT-1231
@@ -221,6 +222,16 @@ that covers it.
        the build and heads each table with its run and commit. On R7's build
        it gives every figure of the hand-made interface table
      - ``make handoff``
+   * - C10
+     - On R9's final extraction an SRAM clock buffer fed over 83 um read
+       86.3 ps at SS, and leaf inputs under a gated BUFx16f root with 16
+       loads read 81.9 ps at FF, where the tree stage had estimated both
+       under 68 ps
+     - Medium
+     - SRAM clock buffers are fed from within the 40 um reach, with BUFx12f
+       repeaters along a longer feed, and a clock net with 30 fF or more of
+       input pins is held to 64 ps
+     - ``make check-clock-slew`` on R10 (60.8 ps at SS); trial CS2
 
 3 Decisions
 ===========

@@ -22,11 +22,10 @@ macros. Everything visible at its ports and registers is specified in the
 Cleome-MVR interface specification. The unit boundaries are given in the
 Cleome-MVR unit boundaries document.
 
-Release 1.0 of the block is commit 779281c, signed off on run R8 of the
-Cleome-MVR run table. Release candidate 1.1 is commit f16afed, run R9, which
-holds the data-port readies while a BIST start is judged. R9 passes the
-sign-off run but misses the 80 ps clock-path limit of section 8 at four clock
-pins, so it is not signed off.
+Release 1.1 of the block is commit d6a0528, signed off on run R10 of the
+Cleome-MVR run table. Against release 1.0 (commit 779281c, run R8) it holds
+the data-port readies while a BIST start is judged, and its clock tree meets
+the clock-path limit of section 8.
 
 2 Sizing
 ========
@@ -375,9 +374,8 @@ where the tree stage had estimated both under 68 ps. The tree stage therefore
 feeds every SRAM clock buffer from within the 40 um reach of the clock gates,
 with BUFx12f repeaters spaced along a longer feed, and holds a net that carries
 30 fF or more of input pins to 64 ps (80% of the limit), since the routed wire
-acts on the whole pin load. On global-route parasitics this read 68.0 ps at SS
-and 60.5 ps at FF at the worst clock pin, where R9's tree read 78.2 and 73.0 ps
-(trial CS2).
+acts on the whole pin load. On R10's final extraction the worst clock pin
+reads 60.8 ps at SS, 57.7 ps at TT and 59.7 ps at FF.
 
 Repair margins are set by how far each estimate lies from the extraction of
 the routed layout. The margins and the differences that set them are given

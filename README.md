@@ -9,67 +9,68 @@ predictor with one SAD engine per predictor, adds lambda times the MVD bits and
 returns the cheapest vector. It is implemented as one flat level,
 `cleome_mvr`, in ASAP7 at 1.0 GHz with 13 SRAM macros.
 
-![Routed layout, run R9](runs/final.png)
+![Routed layout, run R10](runs/final.png)
 
 ## Releases
 
-Release 1.0 of the block is commit 779281c, signed off on run R8: one
-uninterrupted `make record` in a fresh clone beside the locked limits gave
-SIGNOFF PASS with every own check passed, and a second sign-off run on the
-same build with `--release` compared its record (runs/README.rst, 2.24). R8
-carries a BIST start race that loses a source beat taken at the second to
-fourth core_clk edge after the START write, which main has fixed since.
+Release 1.1 of the block is commit d6a0528, signed off on run R10. One
+uninterrupted `make record THREADS=8` in a fresh clone of ed249f4 beside the
+locked limits took it from RTL to GDS, views and sign-off in 189.0 minutes,
+with SIGNOFF PASS (28 checks passed, the lock among them) and every own check
+passed. The commits from ed249f4 to d6a0528 add records, documents and one
+own check (`check-scan-shift-fault`), so the clone was moved to d6a0528 and
+make redid no stage. In that clean tree `make signoff THREADS=8` compared the
+committed record and gave SIGNOFF PASS with 29 checks, `lock` 2 of 2 and
+`record` 20 of 20 among them and only N/A lines besides, and every own check
+passed. A second sign-off run with `--release` passed the same 29 checks, and
+`make handoff RUN=R10` gathered the hand-off set (runs/README.rst, 2.28). No
+`make signoff` has run at d6a0528 from an empty build folder.
 
-Release candidate 1.1 is commit f16afed, run R9. It holds every data-port
-ready low while a BIST start is judged (interface specification, section 6),
-takes sign-off's power and IR over the densest 3,072 ns of the workload, and
-generates the integration tables. One uninterrupted `make record
-THREADS=8` in a fresh clone beside the locked limits took it from RTL to GDS,
-views and sign-off in 203.3 minutes. The sign-off run ended in SIGNOFF PASS
-with 28 checks passed, the lock among them, and recorded its figures in
-`runs/signoff.csv`. A second sign-off run on the same build with `--release`
-compared that record and passed with 29 checks, `lock` 2 of 2 and `record`
-20 of 20 among them, and only N/A lines besides (`runs/r9/release.txt`).
-Every own check passed except `check-clock-slew`, which
-reads 86.3 ps at SS on one SRAM clock buffer input and up to 81.9 ps at FF on
-three leaf buffer inputs, against the 80 ps clock-path limit. **Candidate 1.1
-is therefore not signed off**, and the miss stands in `signoff/pending` as
-row `clock_path_slew`. Its fix belongs in the tree stage's slew pass and
-needs a run from the tree onwards.
+Against release 1.0, release 1.1 holds every data-port ready low while a BIST
+start is judged (interface specification, section 6), takes sign-off's power
+and IR over the densest 3,072 ns of the workload, generates the integration
+tables, and builds a clock tree that meets the 80 ps clock-path limit with
+60.8 ps at SS.
+
+Release 1.0 is commit 779281c, signed off on run R8. It carries a BIST start
+race that loses a source beat taken at the second to fourth core_clk edge
+after the START write. Release candidate 1.1 at f16afed (run R9) passed
+sign-off but missed the clock-path limit with 86.3 ps on an SRAM clock buffer
+input, and it was never released.
 
 ## Targets and results
 
-Every figure comes from run R9 at f16afed unless the table names another
-run. The worst paths of each mode are in `runs/r9/worst_paths/`.
+Every figure comes from run R10 at ed249f4 unless the table names another
+run. The worst paths of each mode are in `runs/r10/worst_paths/`.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Setup, every mode, SS and FF, extracted | slack >= 0 | +7.0 ps in func and mbist at SS (`source_valid` input budget into `u_source_intake.buffer_count[1]`; engine 0 adder carry chains +7.5 ps) | R9, f16afed |
-| Hold, every mode, SS and FF, extracted | slack >= 0 | +3.2 ps in shift and capture at FF (`test_si[6]` input into a scan flop), +5.0 ps in func (a band buffer entry into its SRAM) | R9, f16afed |
-| Router markers after detailed route | 0 | 0 after seven passes, 326.9 mm of wire, 498,418 vias | R9, f16afed |
-| Global route overflow | 0 | 0 on every layer | R9, f16afed |
-| core_clk insertion delay, extracted | <= 350 ps | 314.0 ps at SS, 212.9 ps at FF | R9, f16afed |
-| core_clk skew, extracted | <= 80 ps | 73.1 ps at SS, 52.6 ps at FF | R9, f16afed |
-| Clock slew at register and macro pins, TT | <= 60 ps | 34.2 ps worst | R9, f16afed |
-| Clock-path slew, every pin and mode, extracted | <= 80 ps | **missed**: 86.3 ps at SS and 80.3 ps at TT (`clock_macro_buffer_2/A`), 81.9 ps at FF (`clkbuf_4_13_0__39596_/A`); R8 met it with 76.3 ps | R9, f16afed |
-| Data slew, SS and FF | <= 320 ps | 296.9 ps at SS, 308.7 ps at FF | R9, f16afed |
-| SLVT share of cells | <= 25% | 6.7% (3,503 cells) | R9, f16afed |
-| Hold buffer area | < 8% of cells | 2.95% (3,424 buffers) | R9, f16afed |
-| Static IR drop, function workload | <= 2.4% at the power of its densest 3,072 ns | VDD 1.26%, VSS 1.92% at 114.68 mW | R9, f16afed |
-| Static IR drop, shift workload | <= 3% at 1.25 x power | VDD 0.35%, VSS 0.63% at 51.19 mW | R9, f16afed |
-| Scan chains | 16, lengths within 2% | 16 chains of 580 and 581 flops (0.17%) | R9, f16afed |
-| Scan flops per shift clock | <= 26% | 25.02% at most | R9, f16afed |
-| Result latency | <= 12 cycles | 11 | R9, f16afed (bench) |
-| Cycles per region and field x P | <= 2048 | 256 x 8 = 2048 | R9, f16afed (bench) |
-| Utilization at sizing | 53% | 52.9% of the core (scan netlist and macros, floorplan stage) | R9, f16afed |
-| Utilization after placement | | 54.3% (cells, taps and macros over the core) | R9, f16afed |
-| Outline | 25,052 to 25,053 um2, 1.3:1 | 179.82 x 139.32 um die (25,052.5 um2), 175.50 x 135.00 um core | R9, f16afed |
-| Timing models against the block | hides nothing by more than 1 ps | at most 0.01 ps hidden with the port driver at SS and FF; with ideal input edges the models are pessimistic, by up to 17.5 ps of setup at SS and 5.6 ps of hold at FF (`make handoff RUN=R9`) | R9, f16afed |
-| Cells | about 50,000, at most 100,000 | 45,461 at synthesis, 52,956 routed | R9, f16afed |
+| Setup, every mode, SS and FF, extracted | slack >= 0 | +8.9 ps in func and mbist at SS (engine 0 adder chain `partial[2]` into `row_sum[10]`) | R10, ed249f4 |
+| Hold, every mode, SS and FF, extracted | slack >= 0 | +6.9 ps in func, shift and capture at FF (a band buffer entry into the band RAM's write data), +9.5 ps in mbist | R10, ed249f4 |
+| Router markers after detailed route | 0 | 0 after five passes, 326.6 mm of wire, 497,934 vias | R10, ed249f4 |
+| Global route overflow | 0 | 0 on every layer | R10, ed249f4 |
+| core_clk insertion delay, extracted | <= 350 ps | 311.1 ps at SS, 212.3 ps at FF | R10, ed249f4 |
+| core_clk skew, extracted | <= 80 ps | 67.0 ps at SS, 49.7 ps at FF | R10, ed249f4 |
+| Clock slew at register and macro pins, TT | <= 60 ps | 30.5 ps worst | R10, ed249f4 |
+| Clock-path slew, every pin and mode, extracted | <= 80 ps | 60.8 ps at SS, 57.7 ps at TT, 59.7 ps at FF (`clock_slew_buffer46089/A`) | R10, ed249f4 |
+| Data slew, SS and FF | <= 320 ps | 282.8 ps at SS, 296.1 ps at FF | R10, ed249f4 |
+| SLVT share of cells | <= 25% | 6.8% (3,550 of 52,270 logic cells) | R10, ed249f4 |
+| Hold buffer area | < 8% of cells | 2.89% (3,347 buffers) | R10, ed249f4 |
+| Static IR drop, function workload | <= 2.4% at the power of its densest 3,072 ns | VDD 1.24%, VSS 1.92% at 114.92 mW | R10, ed249f4 |
+| Static IR drop, shift workload | <= 3% at 1.25 x power | VDD 0.35%, VSS 0.63% at 51.20 mW | R10, ed249f4 |
+| Scan chains | 16, lengths within 2% | 16 chains of 580 and 581 flops (0.17%) | R10, ed249f4 |
+| Scan flops per shift clock | <= 26% | 25.02% at most | R10, ed249f4 |
+| Result latency | <= 12 cycles | 11 | R10, ed249f4 (bench) |
+| Cycles per region and field x P | <= 2048 | 256 x 8 = 2048 | R10, ed249f4 (bench) |
+| Utilization at sizing | 53% | 52.9% of the core (scan netlist and macros, floorplan stage) | R10, ed249f4 |
+| Utilization after placement | | 54.3% (cells, taps and macros over the core) | R10, ed249f4 |
+| Outline | 25,052 to 25,053 um2, 1.3:1 | 179.82 x 139.32 um die (25,052.5 um2), 175.50 x 135.00 um core | R10, ed249f4 |
+| Timing models against the block | hides nothing by more than 1 ps | at most 0.01 ps hidden with the port driver at SS and FF; with ideal input edges the models are pessimistic, by up to 17.2 ps of setup at SS and 8.3 ps of hold at FF (`make handoff RUN=R10`) | R10 |
+| Cells | about 50,000, at most 100,000 | 45,461 at synthesis, 52,927 routed | R10, ed249f4 |
 
 The IR maps of both workloads are in `runs/ir/`, drawn by `scripts/ir_map.py`
 from the voltage files of sign-off's IR check (function) and of
-`scripts/ir_shift.tcl` (shift), both on the R9 layout.
+`scripts/ir_shift.tcl` (shift), both on the R10 layout.
 
 The block is one flat level, so its flat timing is its own timing. The SRAM
 views are typical-only, so every figure that involves a macro rests on an
@@ -77,21 +78,19 @@ estimate and carries the 10% derate.
 
 ## Open items and known weaknesses
 
-- Row `clock_path_slew`: R9 misses the 80 ps clock-path limit at four pins
-  (86.3 ps at SS on `clock_macro_buffer_2/A`, an SRAM clock buffer fed over
-  83 um, and up to 81.9 ps at FF on the leaf inputs under a BUFx16f behind a
-  clock gate). The tree stage's slew pass judges on placement parasitics with
-  15% left for routing, which is too little on those feeds. The timer applies
-  no clock-path limit to a propagated clock, so the limit is held only by the
-  tree stage and `make check-clock-slew`. Skew at SS is 73.1 ps against 80 ps.
-- The timing margins of R9 are small: setup +7.0 ps at SS, hold +3.2 ps at
-  FF on a scan input and +5.0 ps in func on an SRAM write, and data slew
-  308.7 ps at FF against 320 ps.
-- The ECO stage's buffer repair has routed only in the forced trial E2 on R7's
-  layout, where 51 hold buffers routed to 0 markers in 15 minutes with every
-  other wire held, and the layout passed sign-off. Its route session ran by
-  hand there. R6 to R9 needed no repair, so no `make eco` has yet run the
-  route end to end.
+`signoff/pending` holds no row. These weaknesses remain:
+
+- The timing margins are small: setup +8.9 ps at SS on the engine 0 adder
+  chains, hold +6.9 ps at FF on a band RAM write input, and data slew
+  296.1 ps at FF against 320 ps. The timer applies no clock-path limit to a
+  propagated clock, so that limit is held only by the tree stage and `make
+  check-clock-slew`.
+- The ECO stage's buffer repair is proved by forced trials, not by a release
+  build, since R6 to R10 needed no repair. In E3, `make eco` with the hold
+  floor raised to 10 ps repaired R9's layout from start to end (26 hold
+  buffers and 28 swaps, 131 nets routed to 0 markers in 519 s with every
+  other wire held), and the layout passed sign-off. The own checks were not
+  run on E3's layout.
 - The shift workload's IR check charges the macros their full-use power,
   which is pessimistic.
 - The chain check exempts the second stages of the two reset synchronizers at
@@ -137,7 +136,7 @@ unconstrained endpoint, a constraint that matches nothing, an illegal macro or
 an unconnected supply) and the chain stitching, `signoff run --early` on the
 placed database, `scripts/check_floorplan.tcl`, the scan chain check, and the
 planted faults of both checks. From a clean clone with an empty HOME it took
-19.8 minutes on four threads (commit f16afed).
+18.3 minutes on four threads (commit ed249f4).
 
 | Target | Does |
 |---|---|
