@@ -136,7 +136,7 @@ unconstrained endpoint, a constraint that matches nothing, an illegal macro or
 an unconnected supply) and the chain stitching, `signoff run --early` on the
 placed database, `scripts/check_floorplan.tcl`, the scan chain check, and the
 planted faults of both checks. From a clean clone with an empty HOME it took
-18.3 minutes on four threads (commit ed249f4).
+20.9 minutes on four threads (commit 2744c14).
 
 | Target | Does |
 |---|---|
