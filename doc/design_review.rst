@@ -192,9 +192,9 @@ that covers it.
        starts anyway
      - Medium
      - Every data-port ready is held low from the third edge, and the core
-       is judged at the fifth edge from its state after the third, so a beat
-       taken up to the hold is seen and the start refused (interface
-       specification, section 6)
+       is judged at the fifth edge from its state after the third, so a
+       source beat taken up to the hold is seen and the start refused
+       (interface specification, section 6)
      - The ``mbist`` run's sweep of a beat over edges 1 to 6
    * - C7
      - No run record showed a path, and the release runs had ``lock`` and

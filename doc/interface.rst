@@ -22,7 +22,9 @@ transferred at a rising edge of ``core_clk`` at which both valid and ready are
 high. A sender holds valid and its data until the beat is transferred. The
 block's ready outputs are registered, so a ready never depends on a valid in the
 same cycle. Every ready is low while the logic behind it is in reset, and the
-block never raises ``result_valid`` or ``fetch_valid`` in reset.
+block never raises ``result_valid`` or ``fetch_valid`` in reset. A valid that is
+high when ``core_rst_n`` falls stays high until the first ``core_clk`` edge in
+reset, and a beat taken at that edge is transferred.
 
 2 Ports
 =======
@@ -189,10 +191,11 @@ channel arrive one for each region, in region order.
 4.1 Region sequence
 -------------------
 
-Regions of each channel are taken in arrival order. The block holds up to four
-regions of each channel. After a core reset the first region of each channel
-must open a field (``source_field_start`` = 1, region (0, 0)), and the band of
-that channel restarts at row 0.
+Regions of each channel are taken in arrival order. Each channel sends every
+region of a field, in raster order from (0, 0) to (119, 33). The block holds up
+to four regions of each channel. After a core reset the first region of each
+channel must open a field (``source_field_start`` = 1, region (0, 0)), and the
+band of that channel restarts at row 0.
 
 For each region of channel c the block runs one search for each reference field
 r from 0 to REFERENCE_COUNT - 1 of channel c's active bank (section 5). Region n
@@ -284,17 +287,18 @@ is 0 when b_0 <= b_1 and 1 otherwise. The cost is SAD + ((LAMBDA * bits) >> 4),
 with LAMBDA from channel c's active bank at the start of the region.
 
 The result is the position of least cost among the 256 of both engines. Equal
-costs keep the one that comes first in the order dy, then dx div 8, then
-engine, then dx mod 8. The result reports that position's vector v, index, SAD
-and cost.
+costs keep the one that comes first in the order dy, then dx div P, then
+engine, then dx mod P, where P is POSITIONS_PER_CYCLE (block specification,
+section 2). The result reports that position's vector v, index, SAD and cost.
 
 4.4 Timing of results
 ---------------------
 
-A search takes 256 cycles of bank reads, one source row a cycle. ``result_due``
-is high in the cycle of the last source-row read, and ``result_valid`` rises
-exactly RESULT_LATENCY = 11 cycles after ``result_due`` rises. At full load the
-searches follow each other with no gap, 256 cycles apart.
+A search takes 2048 / P cycles of bank reads (256 at P = 8), one source row a
+cycle. ``result_due`` is high in the cycle of the last source-row read, and
+``result_valid`` rises exactly RESULT_LATENCY = 11 cycles after ``result_due``
+rises. While both channels have regions that can start, the searches follow
+each other with no gap, 2048 / P cycles apart.
 
 The mode decision must hold ``result_ready`` high when a result is due. A
 result that finds it low is held on the port until it is taken, and STATUS bit
@@ -321,7 +325,8 @@ A decided vector of channel c belongs to channel c's region whose lists have
 been built most recently. It is accepted once all lists of that region are
 built, and waits before that. A decided vector for a channel with no region
 awaiting one is accepted and discarded, and STATUS bit DECIDED_UNEXPECTED is
-set.
+set. A region awaits its decided vector from the start of its first list build
+until the vector is accepted.
 
 4.7 Resources that requests share
 ---------------------------------
@@ -339,9 +344,10 @@ Result due while ``result_ready`` is low        Held on the port, RESULT_LATE se
 Shadow write while COMMIT reads 1               Refused with PSLVERR, register unchanged
 COMMIT written while it reads 1                 Refused with PSLVERR
 BIST start while STATUS IDLE is 0               Refused with PSLVERR
-START written while it reads 1                  Refused with PSLVERR
+START written with 1 while it reads 1           Refused with PSLVERR
 BIST start while BIST_ACTIVE is 1               The core refuses it, BIST_REFUSED set
-BIST start requested as traffic arrives         The core refuses it, BIST_REFUSED set (section 6)
+BIST start requested as traffic arrives         The core refuses it if the block is not idle after the
+                                                third edge, BIST_REFUSED set (section 6)
 Window beat whose tag is not the current one    Accepted and discarded
 Band and decided beats in one cycle             Both taken: they use different RAMs
 ==============================================  ===========================================================
@@ -349,42 +355,48 @@ Band and decided beats in one cycle             Both taken: they use different R
 5 Registers
 ===========
 
-Registers are 32 bits on the APB. Unlisted bits read 0 and ignore writes. An
-access to an unlisted address is refused with PSLVERR. The map is given in the
-following table; c is the channel.
+Registers are 32 bits on the APB. Unlisted bits read 0 and ignore writes. So do
+ID and the read-only bits of STATUS, without PSLVERR. An access to an unlisted
+address is refused with PSLVERR. The map is given in the following table; c is
+the channel.
 
-=================  ===============  ======  ========================================================
-Address            Name             Access  Fields
-=================  ===============  ======  ========================================================
-0x000              ID               RO      0x4D56_5201
-0x004              STATUS           RO/W1C  [0] IDLE, [1] RESULT_LATE, [2] DECIDED_UNEXPECTED,
-                                            [3] BIST_ACTIVE, [4] BIST_DONE, [5] BIST_FAIL,
-                                            [6] BIST_REFUSED
-0x008              BIST_CONTROL     RW      [0] START, reads 1 until the core answers
-0x100 + 0x40c      COMMIT           RW      [0] write 1 to commit; reads 1 until the copy is acknowledged
-0x104 + 0x40c      CURRENT_POC      RW      [15:0] signed
-0x108 + 0x40c      COLLOCATED_POC   RW      [15:0] signed
-0x10C + 0x40c      REFERENCE_COUNT  RW      [2:0], 1 to 6; other values refused with PSLVERR
-0x110 + 0x40c      LAMBDA           RW      [15:0], unsigned, four fraction bits
-0x120 + 0x40c+4r   REFERENCE_r      RW      [15:0] POC, signed; [16] long-term; r = 0 to 5
-=================  ===============  ======  ========================================================
+=====================  ===============  ======  ========================================================
+Address                Name             Access  Fields
+=====================  ===============  ======  ========================================================
+0x000                  ID               RO      0x4D56_5201
+0x004                  STATUS           RO/W1C  [0] IDLE, [1] RESULT_LATE, [2] DECIDED_UNEXPECTED,
+                                                [3] BIST_ACTIVE, [4] BIST_DONE, [5] BIST_FAIL,
+                                                [6] BIST_REFUSED
+0x008                  BIST_CONTROL     RW      [0] START, reads 1 until the core answers
+0x100 + 0x40 × c       COMMIT           RW      [0] write 1 to commit; reads 1 until the copy is acknowledged
+0x104 + 0x40 × c       CURRENT_POC      RW      [15:0] signed
+0x108 + 0x40 × c       COLLOCATED_POC   RW      [15:0] signed
+0x10C + 0x40 × c       REFERENCE_COUNT  RW      [2:0], 1 to 6; other values refused with PSLVERR
+0x110 + 0x40 × c       LAMBDA           RW      [15:0], unsigned, four fraction bits
+0x120 + 0x40 × c + 4r  REFERENCE_r      RW      [15:0] POC, signed; [16] long-term; r = 0 to 5
+=====================  ===============  ======  ========================================================
 
 The channel registers other than COMMIT form the shadow bank. Writing 1 to
 COMMIT hands channel c's shadow bank to the core, which copies it into the
-active bank at the first region of that channel with ``source_field_start`` =
-1, before that region's first list is built. COMMIT reads 1 from the write until
-the copy has been acknowledged back to the APB side, and the shadow bank of that
-channel is locked while it reads 1. Each channel must be committed once after
-power-up before its first field. Shadow and active banks are left unchanged by
-both resets, so they are undefined from power-up until written and committed.
+active bank when it takes the first region of that channel with
+``source_field_start`` = 1 (section 4.1), before that region's first list is
+built. A commit that arrives after that region has been taken is copied at the
+next field start. COMMIT reads 1 from the write until the copy has been
+acknowledged back to the APB side, and the shadow bank of that channel is locked
+while it reads 1. Each channel must be committed once after power-up before its
+first field. Shadow and active banks are left unchanged by both resets, so they
+are undefined from power-up until written and committed.
 
 STATUS follows core events within 5 apb_clk cycles of the core_clk edge that
-changes them, and COMMIT reads 0 within 5 apb_clk cycles of the copy. STATUS IDLE is 1 when the block holds no region, request, window, search or
-result, and no beat waits in an input buffer. Writing 1 to bit 1 or 2 of STATUS
-clears both RESULT_LATE and DECIDED_UNEXPECTED. BIST_DONE, BIST_FAIL and
-BIST_REFUSED hold the answer to the last BIST start until the next start or an
-APB reset. They answer only a BIST that this start began. START reads 1 until the
-core's answer to it has been seen and its refusal, if any, has dropped.
+changes them, and COMMIT reads 0 within 5 apb_clk cycles of the copy. STATUS
+IDLE is 1 when the core is out of reset and the block holds no region, request,
+window, search or result, and no beat waits in an input buffer. A region that
+has returned all its results and waits only for its decided vector does not
+count. Writing 1 to bit 1 or 2 of STATUS clears both RESULT_LATE and
+DECIDED_UNEXPECTED. BIST_DONE, BIST_FAIL and BIST_REFUSED hold the answer to the
+last BIST start until the next start or an APB reset. They answer only a BIST
+that this start began. START reads 1 until the core's answer to it has been seen
+and its refusal, if any, has dropped.
 
 6 Memory BIST
 =============
@@ -394,10 +406,12 @@ Counting core_clk edges from the apb_clk edge at which ``apb_pready`` rises for
 the START write, every data-port ready is low after the third edge, so no beat
 is taken after it. The core decides at the fifth edge, from its state after the
 third. It starts the BIST if it was idle then, and otherwise refuses it, sets
-BIST_REFUSED and raises its readies again after the sixth edge. A beat taken at
-the third edge or earlier is still in an input buffer when the core looks, so
-the BIST is refused and the beat is kept. During the BIST every data-port ready
-is low and no result or fetch is sent. The BIST runs
+BIST_REFUSED and raises its readies again after the sixth edge. Idle has the
+meaning of STATUS IDLE. A source beat taken at the third edge or earlier, or any
+beat taken at the third edge, makes the core refuse the start and is kept. A
+band, decided or window beat taken earlier may already have been stored or
+discarded, and the BIST then starts and clears it with the memories. During the
+BIST every data-port ready is low and no result or fetch is sent. The BIST runs
 March C- over all 13 memories at core_clk: up w0; up r0 w1; up r1 w0; down r0
 w1; down r1 w0; up r0, on all 64 bits of every word. It takes about 2,600
 cycles and then sets BIST_DONE, with BIST_FAIL if any read differed. The BIST
@@ -416,33 +430,36 @@ in the following table.
 Reset           Minimum length           Effect alone
 ==============  =======================  ==========================================================
 ``core_rst_n``  16 core_clk cycles       Clears every region, request, window, search, result,
-                                         band count and sticky STATUS bit, and ends the BIST. Keeps
-                                         the active banks and any pending commit, which is copied at
-                                         the next field start. Window beats of earlier requests are
-                                         discarded by their tag.
+                                         band count, RESULT_LATE and DECIDED_UNEXPECTED, and ends
+                                         the BIST. Keeps the active banks and any pending commit,
+                                         which is copied at the next field start. Window beats of
+                                         earlier requests are discarded by their tag.
 ``apb_rst_n``   4 apb_clk cycles         Clears the APB interface, COMMIT requests not yet copied,
-                                         the BIST request and its answer. Keeps the shadow banks.
-                                         The core and a running BIST go on.
+                                         the BIST request and its answer, and a BIST that is running
+                                         then sets neither BIST_DONE nor BIST_FAIL. Keeps the shadow
+                                         banks, RESULT_LATE and DECIDED_UNEXPECTED. The core and a
+                                         running BIST go on.
 ==============  =======================  ==========================================================
 
 A BIST request that is still pending on the APB side when a core reset ends is
-answered after the reset, so an idle block then runs the BIST. During either reset the ports of that domain accept nothing. After a core reset
-every neighbour on core_clk restarts its channel at a field start, as in section
-4.1, and the window supplier may still return beats of old requests. The tag of
-the requests changes at every core reset.
+answered after the reset, so an idle block then runs the BIST. During either
+reset the ports of that domain accept nothing. After a core reset every
+neighbour on core_clk restarts its channel at a field start, as in section 4.1,
+and the window supplier may still return beats of old requests. The tag of the
+requests changes at every core reset.
 
 8 Test
 ======
 
 ``scan_clk`` is divided by four into ``shift_clk0`` to ``shift_clk3``, whose
 rising edges are 1.25 ns apart, in that order. The divider is held while
-``test_mode`` is 0, whether or not ``scan_clk`` runs then. After ``test_mode`` rises, ``shift_clk3`` rises at the first
-rising edge of ``scan_clk`` and ``shift_clk0`` at the second, and the order then
-repeats every four edges. ``test_phase`` is registered on ``scan_clk`` and
-toggles at each edge that raises ``shift_clk0``, so a tester can find the phase.
-It is 0 while ``test_mode`` is 0. Its first value after ``test_mode`` rises is 0
-only if ``scan_clk`` ran while ``test_mode`` was low, and it toggles in either
-case.
+``test_mode`` is 0, whether or not ``scan_clk`` runs then. After ``test_mode``
+rises, ``shift_clk3`` rises at the first rising edge of ``scan_clk`` and
+``shift_clk0`` at the second, and the order then repeats every four edges.
+``test_phase`` is registered on ``scan_clk`` and toggles at each edge that
+raises ``shift_clk0``, so a tester can find the phase. It is 0 while
+``test_mode`` is 0. Its first value after ``test_mode`` rises is 0 only if
+``scan_clk`` ran while ``test_mode`` was low, and it toggles in either case.
 
 Each shift clock drives four of the 16 chains. ``test_si[k]`` and ``test_so[k]``
 belong to chain k, and chain k shifts on ``shift_clk`` k div 4. ``test_se`` is

@@ -225,4 +225,5 @@ first ``build_start`` of that region.
 The BIST unit raises ``bist_hold`` in the cycle that ``bist_request`` rises and
 judges ``core_idle`` two edges later. Every ready is registered from
 ``bist_hold``, and ``core_idle`` follows a beat taken at that first edge by two
-edges, so the judgement sees every beat taken before the readies fell.
+edges, so the judgement sees every beat that is still held when the readies
+fall, and every region.

@@ -51,7 +51,7 @@ module mvr_memory_bist (
   // ---- Start and refusal ------------------------------------------------------
   // The readies are held low from the edge after the request arrives, and the
   // core is judged two edges later. core_idle lags an accepted beat by two
-  // edges, so a beat taken up to the hold is seen and the start is refused.
+  // edges, so a beat still held then is seen and the start is refused.
   assign request_rise = bist_request && !request_previous;
   assign decide       = decide_delay[1];
   assign start        = decide && bist_request && core_idle && !bist_active;
